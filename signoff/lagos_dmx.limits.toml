@@ -90,3 +90,7 @@ min = 421.0
 
 [power]
 corner = "SS"                     # the specification sets IR drop at SS, 0.63 V, 100 C
+
+[[goal]]
+figure = "die_area_um2"           # 221.6 x 157.1 um at 52% at the RTL freeze, and the west port-buffer strip
+max = 35500.0

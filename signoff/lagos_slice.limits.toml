@@ -40,3 +40,7 @@ top_supply_layer = "M6"
 
 [power]
 corner = "SS"                     # the specification sets IR drop at SS, 0.63 V, 100 C
+
+[[goal]]
+figure = "die_area_um2"           # 115.4 x 35.6 um at 52% at the RTL freeze
+max = 4150.0
