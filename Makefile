@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 LEAK_PRICE ?= 0.04
 BUILD ?= build
 # further variables for the stock flow, such as OR_SEED=2, for both levels or for one
@@ -10,6 +10,10 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 
 RTL = rtl/lagos_pkg.sv $(filter-out rtl/lagos_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# each level synthesizes from the files that it uses, so that the top's sources leave the partition alone
+lagos_slice_RTL = rtl/lagos_pkg.sv $(addprefix rtl/,lagos_sync.sv lagos_reset_sync.sv lagos_clock_gate.sv lagos_slice.sv) \
+  $(sort $(wildcard rtl/slice_*.sv))
+lagos_dmx_RTL = $(RTL)
 SCRIPTS = flow/scripts
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -73,11 +77,11 @@ $(1)-pictures: $(BUILD)/$(1)/2_floorplan.png $(BUILD)/$(1)/3_place.png
 
 # synthesis
 $(BUILD)/$(1)/synth.key: FORCE $($(1)_SYNTH_INPUTS)
-	$$(call write_key,$(RTL) $($(1)_SDC) tools/synth.tcl tools/tools.mk $($(1)_SYNTH_INPUTS),$(THREADS) $(LEAK_PRICE) $($(1)_SYNTH_OPTIONS))
+	$$(call write_key,$($(1)_RTL) $($(1)_SDC) tools/synth.tcl tools/tools.mk $($(1)_SYNTH_INPUTS),$(THREADS) $(LEAK_PRICE) $($(1)_SYNTH_OPTIONS))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.key
 	@mkdir -p $$(@D)
-	LAGOS_MODE=func $(SYNTH) -top $(1) -out $$(@D) -sdc $($(1)_SDC) $($(1)_SYNTH_OPTIONS) $(RTL) > $$(@D)/synth.log 2>&1
+	LAGOS_MODE=func $(SYNTH) -top $(1) -out $$(@D) -sdc $($(1)_SDC) $($(1)_SYNTH_OPTIONS) $($(1)_RTL) > $$(@D)/synth.log 2>&1
 
 $(BUILD)/$(1)/synth/area_by_module.rpt: $(BUILD)/$(1)/synth/$(1).v $(SCRIPTS)/area_by_module.tcl
 	AREA_LEFS="$(CELL_LEFS) $(if $(filter lagos_dmx,$(1)),$(SRAM_LEF) $(SLICE_ABSTRACT)/lagos_slice.lef)" \

@@ -45,17 +45,22 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
 
 # slice input, west edge
-# r0 sits at the pins, and this edge is the die edge at the top too. the west pins abut the top's ports,
-# where the top sees the receive clock at the pin and not the tree behind it, so these budgets count from
-# the rx_clk pin, and hold repair here absorbs the tree's insertion on the inputs
+# r0 sits at the pins. the top has no register on the receive clock, so it counts these ports from its
+# rx_clk port, and these budgets count from the rx_clk pin. hold repair here absorbs the tree's insertion.
+# the top's west strip buffers the data and the clock alike (a BUFx4f each), so the top's budgets reach
+# these pins shifted by the data buffer's delay less the clock buffer's: at most 6 ps later at SS and
+# 2 ps earlier at FF, with derates. an output here also pays both buffers, at most 60 ps at SS.
 set rx_pin_clock [list -clock rx_clk]
+set strip_late 6
+set strip_early -2
+set strip_output 60
 if {$mode eq "shift"} {
   set slice_input [expr {0.4 * $rx_period}]
 } else {
   set slice_input 520
 }
-set_input_delay {*}$rx_pin_clock -max $slice_input [get_ports {rx_data[*] rx_valid}]
-set_input_delay {*}$rx_pin_clock -min 0 [get_ports {rx_data[*] rx_valid}]
+set_input_delay {*}$rx_pin_clock -max [expr {$slice_input + $strip_late}] [get_ports {rx_data[*] rx_valid}]
+set_input_delay {*}$rx_pin_clock -min $strip_early [get_ports {rx_data[*] rx_valid}]
 
 # slice stream and status, east edge
 # the output register drives the pins and the top's t0 register stands beside this edge. of the 913 ps
@@ -99,13 +104,39 @@ set rx_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4
 set rx_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set rx_scan_budget [expr {0.4 * $rx_period}]
 set core_scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$rx_pin_clock -max $rx_scan_budget $rx_scan_in
-set_input_delay {*}$rx_pin_clock -min 0 $rx_scan_in
-set_output_delay {*}$rx_pin_clock -max $rx_scan_budget $rx_scan_out
+set_input_delay {*}$rx_pin_clock -max [expr {$rx_scan_budget + $strip_late}] $rx_scan_in
+set_input_delay {*}$rx_pin_clock -min $strip_early $rx_scan_in
+set_output_delay {*}$rx_pin_clock -max [expr {$rx_scan_budget + $strip_output}] $rx_scan_out
 set_output_delay {*}$rx_pin_clock -min 0 $rx_scan_out
-set_input_delay {*}$core_clock -max $core_scan_budget [get_ports {scan_in[8]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$core_clock -max $core_scan_budget [get_ports {scan_out[8]}]
+
+# chain 8 enters on the west edge, where no clock buffer in the top's strip offsets its data buffer, so it
+# counts from the core_clk pin. the top adds its offset from this pin to its mean arrival and the strip
+# buffer's delay, so that hold repair here covers this partition's own tree at each corner. the early
+# figures are read off the top's hold paths with their derates (routed top, run T8) and lose 6 ps of
+# margin; the late ones bound setup generously. where both corners share one session, and at the typical
+# corner, the earlier arrival binds hold and the later one setup.
+set core_pin_clock [list -clock core_clk]
+set top_offset [dict create slow {10.6 90} fast {12.6 58}]
+set strip_buffer [dict create slow {36.0 40} fast {17.2 20}]
+set chain_margin 6
+set corner_role both
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) in {slow fast}} {
+  set corner_role $::env(SIGNOFF_ROLE)
+}
+set chain_early {}
+set chain_late {}
+foreach role {slow fast} {
+  if {$corner_role in [list $role both]} {
+    lappend chain_early [expr {[lindex [dict get $top_offset $role] 0] + [lindex [dict get $strip_buffer $role] 0] - $chain_margin}]
+    lappend chain_late [expr {[lindex [dict get $top_offset $role] 1] + [lindex [dict get $strip_buffer $role] 1]}]
+  }
+}
+set chain_early [tcl::mathfunc::min {*}$chain_early]
+set chain_late [tcl::mathfunc::max {*}$chain_late]
+set_input_delay {*}$core_pin_clock -max [expr {$core_scan_budget + $chain_late}] [get_ports {scan_in[8]}]
+set_input_delay {*}$core_pin_clock -min $chain_early [get_ports {scan_in[8]}]
+# the strip's data buffer on the way out, at most 30 ps at SS
+set_output_delay {*}$core_clock -max [expr {$core_scan_budget + 30}] [get_ports {scan_out[8]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[8]}]
 
 # asynchronous resets

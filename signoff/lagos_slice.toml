@@ -21,12 +21,26 @@ vars = { LAGOS_MODE = "shift" }
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# port budgets, derived from the top's in the budget reference
-# the west pins abut the top's ports, which see rx_clk at the pin, so their budgets count from the pin
+# port budgets, derived from the top's through the west strip's buffers
+# the top counts its receive ports from its rx_clk ports, so these budgets count from the pin
 [[timing.port]]
 name = ["rx_data*", "rx_valid"]
 modes = ["func"]
 input_ns = [0.0, 0.52]
+against = "pin"
+
+# chain 8's input counts from the core_clk pin, with the top's offset to its mean arrival and the strip
+# buffer as its earliest arrival (40.6 ps at SS, 23.8 ps at FF)
+[[timing.port]]
+name = ["scan_in[8]"]
+modes = ["func"]
+input_ns = [0.041, 0.3764]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_in[8]"]
+modes = ["shift"]
+input_ns = [0.041, 4.0]
 against = "pin"
 
 [[timing.port]]
