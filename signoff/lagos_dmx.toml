@@ -27,11 +27,6 @@ lef = "build/lagos_slice/abstract/lagos_slice.lef"
 gds = "build/lagos_slice/6_final.gds"
 lib = { slow = "build/lagos_slice/abstract/lagos_slice_slow.lib", typical = "build/lagos_slice/abstract/lagos_slice_typical.lib", fast = "build/lagos_slice/abstract/lagos_slice_fast.lib" }
 
-# the lane registers are clocked early on purpose
-[[timing.offset]]
-name = ["u_datapath.u_lanes.cl_*"]
-reason = "the lane budget of 443 ps counts from the core_clk pin, so the T9 lane registers are clocked near 300 ps, about 85 ps ahead of the balanced sinks, to leave time for the clock-to-output and the output buffer. T8 to T9 closes in the shorter cycle."
-
 # write data above bit 14
 [[allow]]
 what = "unread_input"

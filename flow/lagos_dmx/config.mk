@@ -17,12 +17,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 # floorplan: 4,102 um2 of cells with scan flops and 4,494 um2 of SRAM at 52% of the core less
-# the partition column
-export DIE_AREA = 0 0 221.616 157.140
-export CORE_AREA = 1.080 1.080 220.536 156.060
+# the partition column, and a 3.024 um strip for the west ports' buffers. Rows stop half a micron
+# east and west of a macro, so that the strip has rows, and 1.62 um north and south, so that the
+# 3 um gaps between partitions have none.
+export DIE_AREA = 0 0 224.640 157.140
+export CORE_AREA = 1.080 1.080 223.560 156.060
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../scripts/top_floorplan.tcl
 export IO_CONSTRAINTS = $(dir $(DESIGN_CONFIG))../scripts/top_pins.tcl
 export PDN_TCL = $(dir $(DESIGN_CONFIG))../scripts/top_pdn.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 1.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

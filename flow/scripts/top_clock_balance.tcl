@@ -93,18 +93,14 @@ set target 0.0
 dict for {region net} $regions {
   set arrival [mean_arrival $net]
   puts [format "clock region %-9s mean arrival %6.1f before balancing" $region $arrival]
-  if { $region == "lanes" } {
-    set arrival [expr { $arrival + 85.0 }]
-  }
   set target [expr { max($target, $arrival) }]
 }
 
-# pad every region up to the latest, and the lane registers to 85 ps before it, because the
-# lane budget counts from the clock pin; a pad cell goes in only while the gap is over half the
-# step that the last one made
+# pad every region up to the latest; a pad cell goes in only while the gap is over half the step
+# that the last one made
 set step 20.0
 dict for {region net} $regions {
-  set aim [expr { $region == "lanes" ? $target - 85.0 : $target }]
+  set aim $target
   set arrival [mean_arrival $net]
   for {set count 0} {$count < 16 && $aim - $arrival > $step / 2} {incr count} {
     insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name clk_pad_$region -net_name clk_pad_$region

@@ -9,12 +9,12 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "lagos_slice" } {
-    set partition_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set partition_east [ord::dbu_to_microns [[$inst getBBox] xMax]]
   }
 }
 set stripe_width 1.92
 set stripe_pitch 5.76
-set corridor_middle [expr { fmod($partition_width + ($stripe_pitch - $stripe_width) / 2, $stripe_pitch) }]
+set corridor_middle [expr { fmod($partition_east + ($stripe_pitch - $stripe_width) / 2, $stripe_pitch) }]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set m7_offset [expr { fmod($corridor_middle - 0.272 - 0.5 - $core_left + 2 * $stripe_pitch, 2 * $stripe_pitch) }]
 
@@ -36,7 +36,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins on M4 meet M5 straps of their own, which join the M6 straps. Each macro
 # draws about 9 mA at SS, and the one or two core straps that would cross it dropped 19 mV.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

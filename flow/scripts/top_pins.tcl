@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 
-# Each slice's inputs and scan ports meet its partition's west pins, at the same height on the same layer.
+# each slice's west ports face the partition pins that they serve across the strip, on the same layer
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] != "lagos_slice" } {
     continue
@@ -20,6 +20,8 @@ foreach inst [$block getInsts] {
       set size [list [ord::dbu_to_microns [$box dx]] [ord::dbu_to_microns [$box dy]]]
       place_pin -pin_name [$bterm getName] -layer M4 -location [list 0 $y] -pin_size $size
     }
+    # the strip's buffer goes in after placement, and no repair may come first
+    $net setDoNotTouch 1
   }
 }
 
@@ -29,13 +31,13 @@ place_pin -pin_name core_clk -layer M5 -location [list $middle [ord::dbu_to_micr
 place_pin -pin_name core_rst_n -layer M5 -location [list [expr { $middle + 1.0 }] [ord::dbu_to_microns [$die yMax]]] -pin_size {0.024 0.048}
 
 # register port and the top's scan on the north edge east of the partitions, client lanes on the east edge
-set partition_width 0
+set partition_east 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "lagos_slice" } {
-    set partition_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set partition_east [ord::dbu_to_microns [[$inst getBBox] xMax]]
   }
 }
-set east_of_partitions [format "top:%.3f-%.3f" [expr { $partition_width + 2.0 }] [expr { $die_width - 2.0 }]]
+set east_of_partitions [format "top:%.3f-%.3f" [expr { $partition_east + 2.0 }] [expr { $die_width - 2.0 }]]
 set north_pins {reg_* scan_en}
 for {set chain 36} {$chain <= 51} {incr chain} {
   lappend north_pins scan_in\[$chain\] scan_out\[$chain\]

@@ -1,8 +1,53 @@
-# a buffer at each port of the top's own logic, kept through the repairs; the ports that meet a
-# partition's pins stand over the partition, where no cell has room
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set margin [ord::microns_to_dbu 1.0]
+
+set strip_east 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "lagos_slice" } {
+    set strip_east [[$inst getBBox] xMin]
+  }
+}
+
+# each west port gets a buffer in the strip, level with the partition pin that it serves, and
+# rx_clk<k> a clock buffer of the same drive, so that data and clock see the same delay
+set strip_x [ord::dbu_to_microns [expr { ([$core xMin] + $strip_east) / 2 }]]
+set strip_buffers {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "lagos_slice" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![regexp {^(rx_|scan_in|scan_out)} [[$iterm getMTerm] getName]] || $net == "NULL" } {
+      continue
+    }
+    if { [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1 } {
+      utl::error FLW 931 "[$net getName] at [$inst getName]/[[$iterm getMTerm] getName] does not join one port to one pin"
+    }
+    set bterm [lindex [$net getBTerms] 0]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set name [expr { [$bterm getIoType] == "OUTPUT" ? "strip_out" : "strip_in" }]
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name $name \
+      -net_name $name -location [list $strip_x [ord::dbu_to_microns $pin_y]]]
+    set buffer [$block findInst [get_full_name $buffer]]
+    lappend strip_buffers $buffer
+    foreach buffer_term [$buffer getITerms] {
+      if { [$buffer_term getNet] != "NULL" } {
+        [$buffer_term getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+detailed_placement
+foreach buffer $strip_buffers {
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+}
+puts "west strip: [llength $strip_buffers] port buffers"
+
+# a buffer at each other port of the top's own logic, kept through the repairs
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -15,20 +60,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set bare 0
-  set partition 0
   foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if { $master == "lagos_slice" } {
-      set partition 1
-    } elseif { ![string match BUF* $master] } {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
       set bare 1
     }
-  }
-  # Keep every repair off the nets that join a port to a partition pin by abutment. A buffer
-  # there can only stand east of the partition, and the port's metal then touches the pin's.
-  if { $partition } {
-    $net setDoNotTouch 1
-    continue
   }
   if { !$bare } {
     continue

@@ -4,29 +4,13 @@ set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "lagos_slice" } {
-    set partition_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set partition_east [ord::dbu_to_microns [[$inst getBBox] xMax]]
   }
 }
 
-# The floorplan leaves each partition 4 nm off the M4 track grid, where its east pins then have
-# no access point for the router. Move it up onto the grid, which its M6 supply pins and the vias
-# on them tolerate.
+# ports onto the track grid: the clock and reset pins in the middle of the north edge, which lie
+# between two M5 tracks, move onto the next one
 set track_pitch [ord::microns_to_dbu 0.048]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "lagos_slice" } {
-    lassign [$inst getLocation] x y
-    set snapped [expr { (($y + $track_pitch - 1) / $track_pitch) * $track_pitch }]
-    if { $snapped != $y } {
-      $inst setPlacementStatus PLACED
-      $inst setLocation $x $snapped
-      $inst setPlacementStatus FIRM
-    }
-  }
-}
-
-# ports onto the track grid: the west ports that face the partitions' pins follow them, and
-# the clock and reset pins in the middle of the north edge, which lie between two M5 tracks,
-# move onto the next one
 set track_offset [ord::microns_to_dbu 0.012]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -114,10 +98,10 @@ foreach iterm [$deskew_net getITerms] {
 # loads on the old net, so the two net names are given crosswise.
 set clock_buffer BUFx16f_ASAP7_75t_L
 set root [insert_buffer -net core_clk -buffer_cell $clock_buffer -buffer_name clk_root -net_name clk_hub \
-  -location [list [expr { $partition_width + 2.2 }] [expr { $die_height - 2.2 }]]]
+  -location [list [expr { $partition_east + 2.2 }] [expr { $die_height - 2.2 }]]]
 set trunk_net [output_net $root]
 set hub [insert_buffer -net $trunk_net -buffer_cell $clock_buffer -buffer_name clk_hub -net_name clk_trunk \
-  -location [list [expr { $partition_width + 2.0 }] [expr { $die_height / 2 + 3.6 }]]]
+  -location [list [expr { $partition_east + 2.0 }] [expr { $die_height / 2 + 3.6 }]]]
 set trunk_net [output_net $root]
 set hub_net [output_net $hub]
 
@@ -138,7 +122,7 @@ foreach pin [get_pins -of_objects [get_nets $hub_net] -filter "direction == inpu
   }
 }
 set ungated [insert_buffer -load_pins $ungated_pins -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clk_ungated \
-  -net_name clk_ungated -location [list [expr { $partition_width + 5.0 }] [expr { $die_height / 2 + 3.6 }]]]
+  -net_name clk_ungated -location [list [expr { $partition_east + 5.0 }] [expr { $die_height / 2 + 3.6 }]]]
 
 set demapper_net [[gate_net demapper] getName]
 set lane_pins {}
@@ -150,7 +134,7 @@ foreach pin [get_pins -of_objects [get_nets $demapper_net] -filter "direction ==
     lappend demapper_pins $pin
   }
 }
-set hub_east [expr { $partition_width + 8.5 }]
+set hub_east [expr { $partition_east + 8.5 }]
 set lanes [insert_buffer -load_pins $lane_pins -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clk_lanes \
   -net_name clk_lanes -location [list $hub_east [expr { $die_height / 2 }]]]
 set demapper [insert_buffer -load_pins $demapper_pins -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clk_demapper \
@@ -168,9 +152,9 @@ foreach inst [$block getInsts] {
   lassign [$pin getAvgXY] found pin_x pin_y
   set net [[gate_net slice$slice] getName]
   set near_gate [insert_buffer -net $net -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clk_slice${slice}_hub \
-    -net_name clk_slice${slice}_hub -location [list [expr { $partition_width + 2.5 + $slice }] [expr { $die_height / 2 - 3.8 }]]]
+    -net_name clk_slice${slice}_hub -location [list [expr { $partition_east + 2.5 + $slice }] [expr { $die_height / 2 - 3.8 }]]]
   set near_pin [insert_buffer -net [output_net $near_gate] -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clk_slice$slice \
-    -net_name clk_slice$slice -location [list [expr { $partition_width + 1.6 }] [ord::dbu_to_microns $pin_y]]]
+    -net_name clk_slice$slice -location [list [expr { $partition_east + 1.6 }] [ord::dbu_to_microns $pin_y]]]
   lappend slice_buffers $near_gate $near_pin
   lappend slice_nets [output_net $near_gate]
 }
