@@ -25,7 +25,7 @@ endif
 define own_run
 	@mkdir -p $(OWN)
 	@status=0; { $(2); } > $(OWN)/$(1).log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL|ok  |stage|flat timing|floorplan|core_clk|enable flops|u_slice|  [a-z]|   *[0-9.]+ um)' $(OWN)/$(1).log || tail -n 5 $(OWN)/$(1).log; \
+	grep -E '^(PASS|FAIL|ok  |stage|flat timing|floorplan|core_clk|enable flops|port budgets|setup misses|hold misses|u_slice|  [a-z]|   *[0-9.]+ um)' $(OWN)/$(1).log || tail -n 5 $(OWN)/$(1).log; \
 	exit $$status
 endef
 
@@ -51,7 +51,7 @@ $(OWN)/placed/%.v: FORCE
 	LIBERTY="$(slow_LIBS)" DATABASE=$(BUILD)/$*/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$@ PARASITICS=$(@D)/$*.spef \
 	  $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1
 
-flat_inputs = STAGE=$(OWN_STAGE) CONSTRAINTS=$(lagos_dmx_SDC) \
+flat_inputs = STAGE=$(OWN_STAGE) CONSTRAINTS=$(lagos_dmx_SDC) PARTITION_CONSTRAINTS=$(lagos_slice_SDC) \
   TOP_NETLIST=$(call own_netlist,lagos_dmx) SLICE_NETLIST=$(call own_netlist,lagos_slice) \
   TOP_PARASITICS=$(call own_parasitics,lagos_dmx,$(1)) SLICE_PARASITICS=$(call own_parasitics,lagos_slice,$(1))
 
@@ -87,11 +87,17 @@ own-channels:
 	$(call own_run,channels,python3 scripts/channel_width.py --stage $(OWN_STAGE) $(call own_def,lagos_dmx) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF)))
 
-# starting utilization, from each level's floorplan
-own-floorplan:
+# each level's floorplan as built, for the starting utilization, the partitions' places and the M7 stripes. It is
+# written here from the database, because a rebuild leaves the floorplan's own DEF as it was.
+$(OWN)/floorplan/%.def: FORCE
+	@mkdir -p $(@D)
+	@test -f $(BUILD)/$*/2_floorplan.odb || { echo "FAIL $(BUILD)/$*/2_floorplan.odb is missing"; exit 1; }
+	@$(call write_def,$(BUILD)/$*/2_floorplan.odb,$@)
+
+own-floorplan: $(OWN)/floorplan/lagos_slice.def $(OWN)/floorplan/lagos_dmx.def
 	$(call own_run,floorplan,python3 scripts/check_floorplan.py $(call own_def,lagos_slice) --config flow/lagos_slice/config.mk \
-	  --start $(BUILD)/lagos_slice/2_floorplan.def && python3 scripts/check_floorplan.py $(call own_def,lagos_dmx) \
-	  --config flow/lagos_dmx/config.mk --start $(BUILD)/lagos_dmx/2_floorplan.def --lef $(SLICE_LEF))
+	  --start $(OWN)/floorplan/lagos_slice.def && python3 scripts/check_floorplan.py $(call own_def,lagos_dmx) \
+	  --config flow/lagos_dmx/config.mk --start $(OWN)/floorplan/lagos_dmx.def --lef $(SLICE_LEF))
 
 # scan shift through every chain: the partition alone, then the top with the partition's netlist in each copy
 own-scan-shift: own-scan-slice own-scan-dmx
@@ -112,14 +118,23 @@ own-x-reset:
 OWN_SELFTEST = $(OWN)/selftest
 expect_failure = ! { $(1); } > $(OWN_SELFTEST)/$(2).log 2>&1 && grep -q '$(3)' $(OWN_SELFTEST)/$(2).log && echo "selftest $(2): failed as it should"
 
+floorplan_bad_top = python3 scripts/check_floorplan.py tests/cases/floorplan_top_bad.def --start tests/cases/floorplan_top_bad.def \
+  --config flow/lagos_dmx/config.mk --lef $(SLICE_LEF)
+
 own-selftest: own-inputs
 	@mkdir -p $(OWN_SELFTEST)
 	@$(call expect_failure,CORNER_NAME=$(SLOW_CORNER) CORNER_ROLE=slow LIBERTY="$(slow_LIBS)" \
 	  EXTRA_CONSTRAINTS=tests/cases/flat_slow_partition.sdc $(call flat_inputs,$(SLOW_CORNER)) \
-	  $(LAYOUT) scripts/flat_timing.tcl,flat_timing,^FAIL core_clk skew in u_slice2)
+	  $(LAYOUT) scripts/flat_timing.tcl,flat_timing,^FAIL core_clk skew across levels)
+	@$(call expect_failure,CORNER_NAME=$(SLOW_CORNER) CORNER_ROLE=slow LIBERTY="$(slow_LIBS)" \
+	  EXTRA_CONSTRAINTS=tests/cases/flat_slow_partition_gates.sdc $(call flat_inputs,$(SLOW_CORNER)) \
+	  $(LAYOUT) scripts/flat_timing.tcl,flat_timing_gates,^FAIL core_clk skew in u_slice2)
 	@$(call expect_failure,CORNER_NAME=$(SLOW_CORNER) CORNER_ROLE=slow LIBERTY="$(slow_LIBS)" \
 	  $(call flat_inputs,$(SLOW_CORNER)) SLICE_PARASITICS=tests/cases/missing.spef \
 	  $(LAYOUT) scripts/flat_timing.tcl,flat_timing_missing,^FAIL flat timing: .* is missing)
+	@$(call expect_failure,CORNER_NAME=$(SLOW_CORNER) CORNER_ROLE=slow LIBERTY="$(slow_LIBS)" \
+	  $(call flat_inputs,$(SLOW_CORNER)) PARTITION_CONSTRAINTS=tests/cases/flat_partition_unmapped.sdc \
+	  $(LAYOUT) scripts/flat_timing.tcl,flat_timing_unmapped,^FAIL flat timing: .*set_disable_timing has no mapping)
 	@$(call expect_failure,CORNER_NAME=$(SLOW_CORNER) LIBERTY="$(slow_LIBS)" \
 	  EXTRA_CONSTRAINTS=tests/cases/gate_spread_slow_gate.sdc $(call flat_inputs,$(SLOW_CORNER)) \
 	  $(LAYOUT) scripts/gate_spread.tcl,gate_spread,^FAIL gate output spread)
@@ -129,6 +144,9 @@ own-selftest: own-inputs
 	  --top-report tests/cases/sram_power_top_report.json --slice-report tests/cases/sram_power_slice_report.json,sram_power,^FAIL partition load: u_slice3)
 	@$(call expect_failure,python3 scripts/channel_width.py tests/cases/channel_wide.def \
 	  $(addprefix --lef ,$(word 1,$(CELL_LEFS)) $(SRAM_LEF)),channels,^FAIL widest plain channel 20.00 um)
+	@$(call expect_failure,$(floorplan_bad_top),floorplan_stripe,^     net stripe_wire has M7 metal .* inside the stripe)
+	@$(call expect_failure,$(floorplan_bad_top),floorplan_strip,^     rx_clk0 reaches u_slice0/rx_clk .*not a buffer)
+	@$(call expect_failure,$(floorplan_bad_top),floorplan_grid,^     u_slice0 stands at y = 1.000 um.* off the M4 track grid)
 	@$(call expect_failure,python3 scripts/scan_shift.py lagos_slice tests/cases/scan_broken_slice.v \
 	  --liberty $(CELL_LIBS_SLOW) --out $(OWN_SELFTEST)/scan --simulator $(SCAN_SIM),scan_shift,^FAIL chain 3:)
 	@echo "own selftest passed"

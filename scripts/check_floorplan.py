@@ -21,8 +21,7 @@ CHAIN_LIMIT = 512
 PLAIN_CHANNEL_UM = 12.0
 PARTITION_GAP_UM = (2.0, 4.0)
 NORTH_CHANNEL_UM = 4.0
-WEST_EDGE_TOLERANCE_UM = 1.5
-RESERVED_M7_SHARE = (0.30, 0.37)
+STRIP_REACH_UM = 2.0
 STRIPE_PITCH_SPREAD = 0.25
 SLICES = 4
 SRAM = "fakeregfile_128x64"
@@ -146,8 +145,10 @@ def keep_out(block, instance, configured):
         if not (cover[0] <= box[0] and cover[1] <= box[1] and cover[2] >= box[2] and cover[3] >= box[3]):
             continue
         margins = [box[0] - cover[0], box[1] - cover[1], cover[2] - box[2], cover[3] - box[3]]
-        # a side on the die's edge needs none
+        # a side on the die's edge needs none, nor a partition's west side, which faces the strip of its port buffers
         edges = [box[0] - die[0], box[1] - die[1], die[2] - box[2], die[3] - box[3]]
+        if instance.getMaster().getName() == PARTITION and edges[0] <= PLAIN_CHANNEL_UM:
+            edges[0] = 0.0
         margins = [float("inf") if edge < 0.01 else margin for margin, edge in zip(margins, edges)]
         if best is None or min(margins) > min(best):
             best = margins
@@ -173,20 +174,52 @@ def ports_by_pattern(names, patterns):
     return [name for name in names if any(fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")) for pattern in patterns)]
 
 
+def clipped(box, limit):
+    return (max(box[0], limit[0]), max(box[1], limit[1]), min(box[2], limit[2]), min(box[3], limit[3]))
+
+
+# area covered by any of the boxes, counted once where they overlap
+def union_area(boxes):
+    boxes = [box for box in boxes if box[2] > box[0] and box[3] > box[1]]
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    total = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        total += covered * (right - left)
+    return total
+
+
 def check_utilization(report, block, start_block, level, halo):
     core = box_of(block, block.getCoreArea())
     source = start_block or block
-    cells, macros, partitions = 0.0, 0.0, 0.0
+    cells, macros = 0.0, 0.0
+    footprints = []
     for instance in source.getInsts():
         master = instance.getMaster()
         size = microns(source, master.getWidth()) * microns(source, master.getHeight())
         if master.getName() == PARTITION:
             box = box_of(source, instance.getBBox())
-            partitions += overlap(grown(box, keep_out(source, instance, halo) or (0, 0, 0, 0)), core)
+            footprints.append(grown(box, keep_out(source, instance, halo) or (0, 0, 0, 0)))
         elif master.isBlock():
             macros += size
         elif not is_physical(master):
             cells += size
+    # the partitions' keep-out is each footprint with its halo, and every hard placement blockage that
+    # covers part of a partition, which is how the floorplan keeps cells out of the gaps of the column
+    keep = list(footprints)
+    for blockage in source.getBlockages():
+        cover = box_of(source, blockage.getBBox())
+        if not blockage.isSoft() and any(overlap(cover, footprint) > 0 for footprint in footprints):
+            keep.append(cover)
+    partitions = union_area([clipped(box, core) for box in keep])
     free = area(core) - partitions
     share = (cells + macros) / free if free > 0 else 0.0
     stage = "the floorplan" if start_block else "this layout"
@@ -267,20 +300,144 @@ def partition_boxes(block):
     return found
 
 
-def check_partitions(report, block, partitions):
+def check_partitions(report, block, partitions, start_block):
     die = box_of(block, block.getDieArea())
-    faults = [f"u_slice{index} is missing" for index, box in enumerate(partitions) if box is None]
-    placed = [(index, box) for index, box in enumerate(partitions) if box is not None]
+    source = start_block or block
+    built = partition_boxes(source)
+    stage = "the floorplan" if start_block else "this layout"
+    faults = [f"u_slice{index} is missing" for index, box in enumerate(built) if box is None]
+    placed = [(index, box) for index, box in enumerate(built) if box is not None]
     for index, box in placed:
-        if box[0] - die[0] > WEST_EDGE_TOLERANCE_UM:
-            faults.append(f"u_slice{index} starts {box[0] - die[0]:.2f} um from the west edge")
+        if partitions[index] is not None and max(abs(a - b) for a, b in zip(box, partitions[index])) > 1e-6:
+            faults.append(f"u_slice{index} moved after {stage}, from ({box[0]:.3f}, {box[1]:.3f}) to"
+                          f" ({partitions[index][0]:.3f}, {partitions[index][1]:.3f}) um")
     for (upper, above), (lower, below) in zip(placed, placed[1:]):
         gap = above[1] - below[3]
         if not PARTITION_GAP_UM[0] <= gap <= PARTITION_GAP_UM[1]:
             faults.append(f"u_slice{upper} stands {gap:.2f} um above u_slice{lower}, wanted {PARTITION_GAP_UM[0]:g} to {PARTITION_GAP_UM[1]:g} um")
-    if placed and die[3] - placed[0][1][3] < NORTH_CHANNEL_UM - 1e-6:
-        faults.append(f"the north channel over u_slice{placed[0][0]} is {die[3] - placed[0][1][3]:.2f} um, wanted {NORTH_CHANNEL_UM:g} um")
-    report.check("partitions", faults, "a column on the west edge, slice 0 at the north")
+    north = die[3] - placed[0][1][3] if placed else 0.0
+    if placed and north < NORTH_CHANNEL_UM - 1e-6:
+        faults.append(f"the north channel over u_slice{placed[0][0]} is {north:.3f} um at {stage}, wanted {NORTH_CHANNEL_UM:g} um at least")
+    faults += track_faults(source, stage)
+    report.check("partitions", faults, f"a column at {stage}, slice 0 at the north, on the M4 track grid,"
+                 f" north channel {north:.3f} um")
+
+
+# every M4 pin of a partition must sit on one of the top's M4 tracks
+def track_faults(block, stage):
+    grid = block.findTrackGrid(block.getTech().findLayer("M4"))
+    tracks = set(grid.getGridY()) if grid is not None else set()
+    if not tracks:
+        return [f"M4 has no horizontal tracks at {stage}"]
+    pitch = microns(block, grid.getGridPatternY(0)[2])
+    faults = []
+    for instance in block.getInsts():
+        if instance.getMaster().getName() != PARTITION:
+            continue
+        missed = []
+        for terminal in instance.getITerms():
+            if terminal.getSigType() in ("POWER", "GROUND"):
+                continue
+            layers = {box.getTechLayer().getName() for pin in terminal.getMTerm().getMPins() for box in pin.getGeometry()}
+            if layers != {"M4"}:
+                continue
+            box = terminal.getBBox()
+            if (box.yMin() + box.yMax()) % 2 or (box.yMin() + box.yMax()) // 2 not in tracks:
+                missed.append(terminal.getMTerm().getName())
+        if missed:
+            origin = microns(block, instance.getLocation()[1])
+            faults.append(f"{label(instance)} stands at y = {origin:.3f} um, off the M4 track grid (pitch {pitch:g} um):"
+                          f" {len(missed)} of its M4 pins miss the top's tracks, such as {', '.join(missed[:3])}")
+    return faults
+
+
+def west_ports(names):
+    found = {}
+    for name in names:
+        match = re.fullmatch(r"rx_(data|valid|rst_n|clk)(\d)(\[\d+\])?", name)
+        if match:
+            found[name] = (int(match[2]), f"rx_{match[1]}{match[3] or ''}")
+            continue
+        match = re.fullmatch(r"scan_(in|out)\[(\d+)\]", name)
+        if match and int(match[2]) < 9 * SLICES:
+            found[name] = (int(match[2]) // 9, f"scan_{match[1]}[{int(match[2]) % 9}]")
+    return found
+
+
+def is_buffer(instance):
+    return is_repeater(instance) and instance.getMaster().getName().startswith("BUF")
+
+
+def other_terms(net, instance):
+    return [terminal for terminal in net.getITerms() if terminal.getInst().getName() != instance.getName()]
+
+
+# the buffer between a west port and its partition pin, or the reason why there is none
+def strip_buffer(port, partition, pin):
+    net = port.getNet()
+    if net is None:
+        return None, "is not connected"
+    terms = list(net.getITerms())
+    if len(terms) != 1 or len(list(net.getBTerms())) != 1:
+        return None, f"net {net.getName()} joins {len(terms)} cell pins, wanted one buffer"
+    buffer = terms[0].getInst()
+    if not is_buffer(buffer):
+        return None, f"reaches {label(buffer)}/{terms[0].getMTerm().getName()} ({buffer.getMaster().getName()}), not a buffer"
+    inside = [terminal.getNet() for terminal in buffer.getITerms()
+              if terminal.getNet() is not None and terminal.getNet().getName() != net.getName()
+              and terminal.getSigType() not in ("POWER", "GROUND")]
+    if len(inside) != 1:
+        return None, f"buffer {label(buffer)} has no net on its other side"
+    served = other_terms(inside[0], buffer)
+    wanted = (partition, pin)
+    found = [(terminal.getInst().getName(), terminal.getMTerm().getName()) for terminal in served]
+    if found != [wanted]:
+        return None, f"buffer {label(buffer)} serves {', '.join('/'.join(item) for item in found) or 'nothing'}, wanted {'/'.join(wanted)} alone"
+    return (buffer, net, inside[0], served[0]), None
+
+
+def check_strip(report, block, partitions):
+    die = box_of(block, block.getDieArea())
+    faults = []
+    edges = {index: box[0] for index, box in enumerate(partitions) if box is not None}
+    for index, edge in sorted(edges.items()):
+        strip = edge - die[0]
+        if strip <= 1e-6:
+            faults.append(f"u_slice{index} abuts the die's west edge, leaving no strip for the port buffers")
+        elif strip > PLAIN_CHANNEL_UM + 1e-6:
+            faults.append(f"u_slice{index} stands {strip:.3f} um off the west edge, over the {PLAIN_CHANNEL_UM:g} um channel limit")
+    ports = {port.getName(): port for port in block.getBTerms()}
+    wanted = west_ports(ports)
+    reach = 0.0
+    for name, (index, pin) in sorted(wanted.items()):
+        if index not in edges:
+            continue
+        found, reason = strip_buffer(ports[name], f"u_slice{index}", pin)
+        if found is None:
+            faults.append(f"{name} {reason}")
+            continue
+        buffer, outer, inner, served = found
+        box = box_of(block, buffer.getBBox())
+        if box[0] < die[0] - 1e-6 or box[2] > edges[index] + 1e-6:
+            faults.append(f"buffer {label(buffer)} of {name} stands at x = {box[0]:.3f} to {box[2]:.3f} um, outside the strip"
+                          f" ({die[0]:.3f} to {edges[index]:.3f} um)")
+        pin_box = box_of(block, served.getBBox())
+        offset = abs((box[1] + box[3]) / 2 - (pin_box[1] + pin_box[3]) / 2)
+        reach = max(reach, offset)
+        if offset > STRIP_REACH_UM + 1e-6:
+            faults.append(f"buffer {label(buffer)} of {name} stands {offset:.2f} um from u_slice{index}/{pin}, wanted {STRIP_REACH_UM:g} um at most")
+        if pin == "rx_clk" and (outer.getSigType() != "CLOCK" or inner.getSigType() != "CLOCK"):
+            faults.append(f"buffer {label(buffer)} of {name} is not a clock buffer: its nets are {outer.getSigType()} and {inner.getSigType()}")
+    covered = set(wanted.values())
+    for instance in block.getInsts():
+        match = re.fullmatch(r"u_slice(\d)", instance.getName())
+        if instance.getMaster().getName() != PARTITION or not match:
+            continue
+        west = ports_by_pattern([terminal.getMTerm().getName() for terminal in instance.getITerms()], SLICE_SIDES[0][0])
+        faults += [f"u_slice{match[1]}/{pin} has no west port" for pin in sorted(west) if (int(match[1]), pin) not in covered]
+    width = min(edges.values()) - die[0] if edges else 0.0
+    report.check("west strip", faults, f"{len(wanted)} west ports, each through one buffer in the {width:.3f} um strip,"
+                 f" at most {reach:.2f} um from its partition pin")
 
 
 def pin_side(block, instance):
@@ -365,13 +522,11 @@ def check_layers(report, block, level, flow, def_text):
             found = tech.findLayer(layer)
             if found is not None and found.getRoutingLevel() > limit:
                 faults.append(f"{section.lower()} are drawn on {layer}, above {tech.findLayer(LEVELS[level]['top_layer' if section == 'NETS' else 'supply_layer']).getName()}")
-    if level == "lagos_dmx":
-        faults += reservation_faults(block)
     report.check("routing layers", faults, f"signals up to {wanted}")
 
 
-def reservation_faults(block):
-    layer = block.getTech().findLayer("M7")
+# the stripes come from the floorplan's blockages, which the final layout no longer holds
+def reserved_stripes(block):
     die = box_of(block, block.getDieArea())
     stripes = []
     for obstruction in block.getObstructions():
@@ -380,24 +535,62 @@ def reservation_faults(block):
             box = box_of(block, shape)
             if box[3] - box[1] >= 0.9 * (die[3] - die[1]):
                 stripes.append(box)
+    return sorted(stripes)
+
+
+def m7_shapes(block):
+    path, segment = odb.dbWirePath(), odb.dbWirePathShape()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        while paths.getNextPath(path):
+            while paths.getNextShape(segment):
+                shape = segment.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                else:
+                    layers = {shape.getTechLayer().getName()}
+                if "M7" in layers:
+                    yield net.getName(), box_of(block, shape)
+
+
+def check_reservation(report, block, start_block):
+    if start_block is None:
+        report.check("m7 reservation", ["the floorplan's DEF (--start) is needed for the reserved stripes"], "")
+        return
+    stripes = reserved_stripes(start_block)
     if not stripes:
-        return ["no routing blockage reserves M7 tracks for the chip's wiring"]
-    grid = block.findTrackGrid(layer)
-    tracks = [microns(block, x) for x in grid.getGridX()] if grid is not None else []
-    if not tracks:
-        return ["M7 has no tracks to count"]
-    blocked = sum(1 for x in tracks if any(box[0] <= x <= box[2] for box in stripes))
-    share = blocked / len(tracks)
+        report.check("m7 reservation", ["no routing blockage at the floorplan reserves M7 tracks for the chip's wiring"], "")
+        return
+    die = box_of(block, block.getDieArea())
     faults = []
-    if not RESERVED_M7_SHARE[0] <= share <= RESERVED_M7_SHARE[1]:
-        faults.append(f"{100 * share:.1f}% of the M7 tracks are reserved, wanted a third")
-    centres = sorted((box[0] + box[2]) / 2 for box in stripes)
+    grid = start_block.findTrackGrid(start_block.getTech().findLayer("M7"))
+    tracks = [microns(start_block, x) for x in grid.getGridX()] if grid is not None else []
+    if not tracks:
+        faults.append("M7 has no vertical tracks to count")
+    blocked = sum(1 for x in tracks if any(box[0] <= x <= box[2] for box in stripes))
+    share = blocked / len(tracks) if tracks else 0.0
+    if blocked * 3 < len(tracks):
+        faults.append(f"{blocked} of {len(tracks)} M7 tracks ({100 * share:.1f}%) are reserved, wanted a third at least")
+    centres = [(box[0] + box[2]) / 2 for box in stripes]
     pitches = [second - first for first, second in zip(centres, centres[1:])]
     if pitches and (max(pitches) - min(pitches)) > STRIPE_PITCH_SPREAD * statistics.mean(pitches):
         faults.append(f"the M7 stripes are not evenly spaced (pitches {min(pitches):.2f} to {max(pitches):.2f} um)")
     if centres and (centres[0] - die[0] > 2 * max(pitches or [0]) or die[2] - centres[-1] > 2 * max(pitches or [0])):
         faults.append("the M7 stripes do not span the die")
-    return faults
+    wires = 0
+    for net, box in m7_shapes(block):
+        wires += 1
+        for stripe in stripes:
+            if overlap(box, stripe) > 0:
+                faults.append(f"net {net} has M7 metal at x = {box[0]:.3f} to {box[2]:.3f} um, y = {box[1]:.3f} to {box[3]:.3f} um,"
+                              f" inside the stripe at x = {stripe[0]:.3f} to {stripe[2]:.3f} um")
+                break
+    report.check("m7 reservation", faults, f"{len(stripes)} stripes hold {blocked} of {len(tracks)} M7 tracks ({100 * share:.1f}%),"
+                 f" and none of {wires} routed M7 shapes of signal nets lies in them")
 
 
 def driver_of(net):
@@ -566,9 +759,12 @@ def main():
     check_utilization(report, block, start_block, level, halo)
     check_pins(report, block, level, partitions)
     if level == "lagos_dmx":
-        check_partitions(report, block, partitions)
+        check_partitions(report, block, partitions, start_block)
+        check_strip(report, block, partitions)
     check_macros(report, block, level, halo, partitions)
     check_layers(report, block, level, flow, Path(arguments.def_file).read_text())
+    if level == "lagos_dmx":
+        check_reservation(report, block, start_block)
     check_chains(report, block, level)
 
     print(f"floorplan: {report.passed} passed, {report.failed} failed")

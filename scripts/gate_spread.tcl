@@ -1,4 +1,3 @@
-set failures 0
 if {[info exists ::env(STAGE)] && $::env(STAGE) eq "placed"} {
   puts "stage: placed databases with estimated wires and no clock tree, so these figures are not the final ones"
 }
@@ -33,10 +32,11 @@ if {[llength $outputs] != 7} {
   puts "FAIL gate spread: [llength $outputs] hub gate outputs found, wanted 7"
   exit 1
 }
+puts "gate output arrivals at $::env(CORNER_NAME):"
 set times {}
 foreach pin $outputs {
   set time [get_property $pin arrival_max_rise]
-  puts [format "%-40s %7.1f ps" [get_full_name $pin] $time]
+  puts [format "  %-44s %7.1f ps" [get_full_name $pin] $time]
   lappend times $time
 }
 set times [lsort -real $times]
