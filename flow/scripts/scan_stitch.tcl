@@ -95,10 +95,15 @@ dict for {clock_port chains} $scan_chains {
       set order [concat $outward $inward]
     }
 
-    # no chain ends on the first stage of a synchronizer
-    if { [string match *stage1* [[lindex $order end] getName]] } {
-      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    # no chain ends on the first stage of a synchronizer: the last flop that is none moves to the end
+    set last [expr { [llength $order] - 1 }]
+    while { $last >= 0 && [string match *stage1* [[lindex $order $last] getName]] } {
+      incr last -1
     }
+    if { $last < 0 } {
+      utl::error FLW 913 "chain [lindex $chains $index] holds only first stages of synchronizers"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     set number [lindex $chains $index]
     set previous [port_net $block scan_in\[$number\]]
