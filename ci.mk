@@ -18,7 +18,7 @@ endef
 # an early run passes only as SIGNOFF PARTIAL
 ends_partial = tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL'
 
-.PHONY: ci ci-steps ci-bench ci-mutants ci-selftest ci-model ci-place ci-checks ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-steps ci-bench ci-mutants ci-selftest ci-latency-selftest ci-handoff-selftest ci-model ci-place ci-checks ci-equiv ci-early ci-floorplan
 .PHONY: ci-bench-dmx ci-bench-slice ci-mutants-dmx ci-mutants-slice ci-synth-dmx ci-early-dmx ci-early-slice
 .PHONY: $(addprefix ci-checks-,$(CHECK_MODES))
 
@@ -30,7 +30,7 @@ ci:
 	echo "ci: $$(grep -cs ' pass$$' $(CI)/summary) passed, $$(grep -cs ' FAIL$$' $(CI)/summary) failed"; \
 	exit $$status
 
-ci-steps: ci-bench ci-model ci-checks ci-selftest ci-equiv ci-early ci-floorplan ci-mutants
+ci-steps: ci-bench ci-model ci-checks ci-selftest ci-latency-selftest ci-handoff-selftest ci-equiv ci-early ci-floorplan ci-mutants
 
 # sign-off of the sources, and the error injection once the bench passes
 ci-bench: ci-bench-dmx ci-bench-slice
@@ -74,6 +74,23 @@ ci-selftest: ci-place
 	  && grep -q '^unmatched constraints *[1-9]' $$log \
 	  && ! python3 scripts/check_floorplan.py tests/cases/floorplan_bad_slice.def --config flow/lagos_slice/config.mk \
 	  && grep -q '^floorplan: .* [1-9][0-9]* failed' $$log)
+
+# the latency check must stop the workload run once its limit is lowered from 10 to 8 cycles
+LATENCY_SELFTEST = $(CI)/latency_selftest
+
+ci-latency-selftest:
+	@mkdir -p $(LATENCY_SELFTEST)
+	$(call ci_step,latency-selftest, \
+	  sed -E "s/(LATENCY_LIMIT = 16'd)10;/\18;/" rtl/dmx_datapath.sv > $(LATENCY_SELFTEST)/dmx_datapath.sv \
+	  && grep -q "LATENCY_LIMIT = 16'd8;" $(LATENCY_SELFTEST)/dmx_datapath.sv \
+	  && sed 's|^rtl/dmx_datapath.sv$$|$(LATENCY_SELFTEST)/dmx_datapath.sv|' tb/lagos_dmx_tb.f > $(LATENCY_SELFTEST)/bench.f \
+	  && grep -qx '$(LATENCY_SELFTEST)/dmx_datapath.sv' $(LATENCY_SELFTEST)/bench.f \
+	  && ! tools/scan_sim.sh $(LATENCY_SELFTEST)/bench.f lagos_dmx_tb \
+	  && grep -Eq 'latency of [0-9]+ core cycles from T0 to the lane output. above the limit of 8$$' $$log)
+
+# the check of the top's LEF must fail on an abstract with an obstruction in a stripe
+ci-handoff-selftest:
+	$(call ci_step,handoff-selftest,$(MAKE) --no-print-directory handoff-selftest)
 
 # equivalence of the placed partition and its RTL
 ci-equiv: ci-place

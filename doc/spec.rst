@@ -165,6 +165,22 @@ at edge 1, so the word is read at edge 2 and is on ``cl_data<j>`` after
 edge 9. The latency is therefore 9 core cycles (8.47 ns) plus the deskew wait,
 against the specification's limit of 10 (9.41 ns), which leaves one cycle.
 
+The latency is measured in every simulation run of the top. The cycle in which
+a word is read from its deskew buffer is stamped on it, and the stamp follows
+the word through the crossbar and demapper registers with the same enables and
+lane selects. When the word is on ``cl_data<j>``, its latency is the current
+cycle less the stamp, plus the one cycle from T0 to the read with the shortest
+wait, so the deskew wait is left out. The run prints the largest latency as
+the figure ``latency_cycles`` whenever it grows. It fails with an error when a
+word takes more than 10 cycles, or when words reached the lanes and none was
+measured. The stamps reach no output and synthesis ignores assertions, so the
+synthesized netlist of the top is the same with the check as without it
+(synthesis of the top with and without the check gave byte-identical
+netlists). In the partition's whole sign-off run of P7, whose bench is the
+top's, each of the ten bench runs printed ``latency_cycles 9``. A CI step
+lowers the limit to 8 in a copy of the datapath and expects the workload run
+to fail.
+
 The datapath carries only data. Slot positions, client IDs, GMP decisions and
 lane assignments are computed in a parallel control pipeline that starts from
 the read address at T2, so that they are ready when the words reach T5 to T8.
@@ -264,14 +280,19 @@ Floorplan
 ---------
 
 The die is a rectangle about 1.4 times as wide as it is tall. The four
-partitions form a column on the west edge, slice 0 at the north, each with
-its west edge on the die edge. The top region fills the rest, with the client
-lanes on the east edge and the register port on the north edge.
+partitions form a column near the west edge, slice 0 at the north. Between the
+die's west edge and the column runs a narrow top-owned strip that holds the
+top's own buffer for every west port (see "West strip" below). The top region
+fills the rest, with the client lanes on the east edge and the register port
+on the north edge.
 
 The first estimate uses 0.1 um2 a cell in the partition. The outline is reset
 from the first synthesis at 52%, with utilization counted as standard-cell and
 SRAM area over the core area. At the top the partition footprints and their
-halos are taken out of the core area.
+halos are taken out of the core area. The floorplan keeps cells out of the
+partition column with one placement blockage over the partitions, the gaps
+between them and a 1 um halo to the north and south, and the project's
+floorplan check takes that blockage out with the footprints.
 
 ================================  ====================  ===========================================
 item                              estimate              derivation
@@ -289,10 +310,28 @@ top core area                     13,944 um2            34,008 um2 less 18,480 u
 top utilization                   52.2%                 7,274 um2 over 13,944 um2
 ================================  ====================  ===========================================
 
-Partition k lies at x 0 to 132 um and y 117 - 39k to 152 - 39k um. The 4 um
-gaps between partitions are their halos. The north channel (y 152 to 156 um)
-over the partition column belongs to the top and holds the clock entry. No
-plain channel is wider than 12 um.
+The table is the first estimate. As built, the die is 224.640 x 157.140 um
+(35,300 um2) and each partition 115.398 x 35.640 um. Partition k stands at
+x = 3.024 um, east of the 3.024 um west strip, with its bottom at y = 117.456,
+78.816, 40.176 and 1.536 um for k = 0 to 3: each bottom is snapped down to the
+0.048 um M4 track grid, so that the partition pins meet the top's tracks. The
+3 um gaps between partitions lie inside the column's placement blockage. The
+north channel over the column (4.044 um after the snap) belongs to the top and
+holds the clock entry. No plain channel is wider than 12 um. The starting
+utilization of the top, counted as above at the floorplan, is 50.3%, and that
+of the partition 52.0% (the project's floorplan check on the layouts that this
+document's closure runs built, see runs/index.rst).
+
+West strip
+~~~~~~~~~~
+
+Every top port on the west edge (slice k's ``rx_`` ports and its ``core_clk``
+domain scan ports) has a buffer of the top's own in the strip, a
+``BUFx4f_ASAP7_75t_R`` placed opposite the partition pin that it serves, fixed
+and kept from resizing, with its own wire to the port and to the pin. The
+``rx_clk<k>`` ports take the same buffer, so the partition's own ``rx_clk``
+budgets include it on clock and data alike. The strip is 3.024 um wide, the
+least that holds 596 buffers in lanes beside the pins.
 
 Each slice owns a band of the top region at its own latitude (39 um). Its T0
 register stands beside the partition's east edge, and its four SRAMs stand in
@@ -309,9 +348,11 @@ pins. The crossbar's 512 input bits run north and south on M3 and M5 beside
 the SRAM rows. The partitions route on M1 to M6 and the top up to M7.
 
 A third of the M7 tracks belongs to chip wiring that crosses the block. It is
-reserved as routing blockages of 2.048 um (32 tracks) on a 6.144 um pitch
-(96 tracks), the first at the die's west edge, across the whole height of the
-die. On a 218 um die these are 36 stripes covering 33.8% of the width. The
+reserved as routing blockages of 1.92 um on a 5.76 um pitch across the whole
+height of the die, placed so that the trunk's corridor along the partitions'
+east edges stays free. On the 224.640 um die these are 39 stripes that hold
+1,170 of the 3,510 M7 tracks (33.3%); the project's floorplan check counts
+them on the routed top and finds none of the top's M7 signal wires in them. The
 top's own M7 wires (the trunk and long north and south nets) and the power
 vias from M8 down to M6 stand in the 4.096 um gaps.
 
@@ -332,9 +373,9 @@ top east               client lanes                                             
 =====================  ========================================================  ======  ===========
 
 A 35 um edge has 729 M4 tracks, of which the partition's pins use at most a
-third. The partition's ``scan_en`` is on its east edge, because its west edge
-lies on the die edge and the top's single ``scan_en`` port is on the north
-edge. ``core_clk`` and ``core_rst_n`` enter at the middle of the north edge.
+third. The partition's ``scan_en`` is on its east edge, because the top
+drives it from its single ``scan_en`` port on the north edge through the top
+region, and the west edge carries only the slice's own ports. ``core_clk`` and ``core_rst_n`` enter at the middle of the north edge.
 The register port stands on the north edge east of partition 0.
 
 Power grid
@@ -383,11 +424,10 @@ Every other ``core_clk`` sink of both levels, SRAM clock pins included, is
 balanced to one arrival near the partitions' latency, about 400 ps. The top's
 region trees are padded to match, and the slice gates' routes (about 20 um to
 partitions 1 and 2 and 60 um to partitions 0 and 3) are balanced to one
-arrival at the partition pins. The lane register T9 is the one exception. It
-is clocked early on purpose, at about 300 ps and no more than 100 ps ahead of
-the T8 registers that feed it, because the lane budget is counted from the
-``core_clk`` pin (see "Timing budgets"). T8 to T9 then closes in a cycle
-shortened by that offset.
+arrival at the partition pins. The lane register T9 is balanced with every
+other sink: the lane budgets count from the block's mean clock arrival, and
+the chip's capture clock for the lanes is taken to arrive balanced with the
+block's (see "Timing budgets").
 
 Each partition has its own root gate on ``rx_clk``, whose enable is formed by
 the same rule, so that at least 85% of all flops sit behind a clock gate. Each
@@ -404,11 +444,10 @@ figure                                limit           estimate
 skew within a partition, and per      80 ps
 ``rx_clk``
 spread of the seven gate outputs      25 ps           gates within 10 um of each other
-T9 ahead of the T8 registers          100 ps at most  T9 at 300 ps
 ====================================  ==============  =================================================
 
 The sign-off command times each level alone, so only the project's flat
-timing shows the skew across levels, the early enable flops and the early T9.
+timing shows the skew across levels and the early enable flops.
 It reports the clock arrival at the sinks of both levels at SS and FF.
 
 Timing budgets
@@ -422,19 +461,27 @@ setup uncertainty.
 path                   clock        external delay    remaining                    counted from
 =====================  ===========  ================  ===========================  ============================
 slice input            1.176 ns     520 ps            621 ps, R0 at the pin        mean arrival at R0
-client lanes           0.941 ns     470 ps            443 ps, T9 at the pin        ``core_clk`` pin
+client lanes           0.941 ns     470 ps            443 ps                       mean arrival at T9
 register port          8.0 ns       4.0 ns each way   3.75 ns                      mean arrival at the port
                                                                                    registers
 scan ports, ``shift``  10 ns        4.0 ns each way   5.97 ns (5.75 ns on          mean arrival at the chain
                                                       ``reg_clk``)                 ends
 =====================  ===========  ================  ===========================  ============================
 
-If T9 were clocked at the common 400 ps, the lanes would leave only 43 ps for
-the clock-to-output and the output buffer at SS. With T9 at about 300 ps they
-have about 143 ps. The sign-off command counts port budgets from the mean
-arrival at the port registers, and the lanes' count from the pin is therefore
-checked by the flat timing. Until the clock tree is built the clocks are ideal and the
-two counts agree.
+Every port budget counts from the mean arrival of its clock at the port
+registers, as the sign-off command does. The specification allows 595 ps of
+``core_clk`` insertion, which a lane budget counted from the pin could never
+meet, so the chip's capture clock for the lanes is taken to arrive balanced
+with the block's, as doc/integration.rst tells the chip team. The budget left
+from T9's own clock is 443 ps less T9's offset from the mean, which the
+sign-off's port-register check bounds. Until the clock tree is built the
+clocks are ideal and the counts from the pin and from the mean agree.
+
+The partition's ``core_clk`` scan inputs (``scan_in[8]`` of each partition)
+have no clock buffer in the west strip to offset their data buffer. Their
+budget therefore counts from the partition's ``core_clk`` pin, plus the top's
+offset from that pin to the mean arrival and the strip buffer's delay at each
+corner (see doc/budgets.rst).
 
 Each clock crossing is bounded by ``set_max_delay -ignore_clock_latency`` of
 at most 0.94 ns (one ``core_clk`` period) with ``set_false_path -hold``, and

@@ -15,7 +15,11 @@ module dmx_crossbar #(
 
   output logic [4*128-1:0] crossbar_data,
   output logic [3:0]       crossbar_valid,
-  output logic [4*4-1:0]   crossbar_client
+  output logic [4*4-1:0]   crossbar_client,
+
+  // read cycle of each word, for the latency check alone
+  input  logic [4*16-1:0]  read_stamp,
+  output logic [4*16-1:0]  crossbar_stamp
 );
 
   import lagos_pkg::*;
@@ -24,6 +28,7 @@ module dmx_crossbar #(
 
   // transport register and slot map lookup
   logic [127:0] transport_data [4];
+  logic [15:0]  transport_stamp [4];
   logic [4:0]   entry [4];
   logic [3:0]   assigned;
   logic [3:0]   client [4];
@@ -43,8 +48,9 @@ module dmx_crossbar #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (slot_valid[s]) begin
-        transport_data[s] <= read_data[128*s +: 128];
-        client[s]         <= entry[s][3:0];
+        transport_data[s]  <= read_data[128*s +: 128];
+        transport_stamp[s] <= read_stamp[16*s +: 16];
+        client[s]          <= entry[s][3:0];
       end
     end
   end
@@ -61,6 +67,7 @@ module dmx_crossbar #(
 
   // client words that are active and carry data in this round
   logic [127:0] steer_data [4];
+  logic [15:0]  steer_stamp [4];
   logic [3:0]   steer_client [4];
   logic [3:0]   steer_pass;
 
@@ -68,6 +75,7 @@ module dmx_crossbar #(
     for (int s = 0; s < 4; s++) begin
       if (assigned[s]) begin
         steer_data[s]   <= transport_data[s];
+        steer_stamp[s]  <= transport_stamp[s];
         steer_client[s] <= client[s];
       end
     end
@@ -88,6 +96,7 @@ module dmx_crossbar #(
     for (int s = 0; s < 4; s++) begin
       if (steer_pass[s]) begin
         crossbar_data[128*s +: 128] <= steer_data[s];
+        crossbar_stamp[16*s +: 16]  <= steer_stamp[s];
         crossbar_client[4*s +: 4]   <= steer_client[s];
       end
     end

@@ -173,6 +173,27 @@ module dmx_datapath #(
     .client_di        (client_di)
   );
 
+  // read cycle of each word, carried beside it for the latency check. the
+  // check's own state is two-state, so it starts at zero with no reset and
+  // lasts over the region resets of a run.
+  bit   [15:0]     cycle;
+  logic [4*16-1:0] read_stamp;
+  logic [4*16-1:0] crossbar_stamp;
+  logic [4*16-1:0] cl_stamp;
+
+  always_ff @(posedge clk_deskew) begin
+    cycle <= cycle + 16'd1;
+  end
+
+  // read_valid comes a cycle after the read
+  always_ff @(posedge clk_deskew) begin
+    for (int s = 0; s < 4; s++) begin
+      if (read_valid[s]) begin
+        read_stamp[16*s +: 16] <= cycle - 16'd1;
+      end
+    end
+  end
+
   // crossbar, T4 to T6
   logic [4*128-1:0] crossbar_data;
   logic [3:0]       crossbar_valid;
@@ -192,7 +213,9 @@ module dmx_datapath #(
     .client_pass     (client_pass),
     .crossbar_data   (crossbar_data),
     .crossbar_valid  (crossbar_valid),
-    .crossbar_client (crossbar_client)
+    .crossbar_client (crossbar_client),
+    .read_stamp      (read_stamp),
+    .crossbar_stamp  (crossbar_stamp)
   );
 
   // demapper lanes, T7 to T9
@@ -204,7 +227,73 @@ module dmx_datapath #(
     .crossbar_client (crossbar_client),
     .cl_data         (cl_data),
     .cl_valid        (cl_valid),
-    .cl_id           (cl_id)
+    .cl_id           (cl_id),
+    .crossbar_stamp  (crossbar_stamp),
+    .cl_stamp        (cl_stamp)
   );
+
+  // latency check. a word is counted from T0 as if its deskew wait were the
+  // shortest, in which the last slice's word is read in the cycle after its
+  // T0 cycle. the stamps reach only this check, so synthesis removes them.
+  localparam logic [15:0] LATENCY_LIMIT = 16'd10;
+  localparam logic [15:0] T0_TO_READ    = 16'd1;
+
+  logic [15:0] latency [4];
+  logic [15:0] latency_cycle;
+  bit   [15:0] latency_most;
+  bit          lane_word_seen;
+
+  always_comb begin
+    latency_cycle = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      latency[lane] = cycle - cl_stamp[16*lane +: 16] + T0_TO_READ;
+      if (cl_valid[lane] && latency[lane] > latency_cycle) begin
+        latency_cycle = latency[lane];
+      end
+    end
+  end
+
+  // nothing is judged before the demapper's reset has acted: from a random start its valid flags and
+  // the reset itself mean nothing until the reset has been held for four edges in a row
+  bit [2:0] reset_edges = '0;
+  bit       armed = 1'b0;
+
+  always_ff @(posedge clk_demapper) begin
+    if (!rst_demapper) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd4) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // the figure is printed each time the largest latency grows
+  always_ff @(posedge clk_demapper) begin
+    if (rst_demapper || !armed) begin
+      latency_most <= '0;
+    end else if (latency_cycle > latency_most) begin
+      latency_most <= latency_cycle;
+      assert (latency_cycle <= LATENCY_LIMIT)
+        $display("FIGURE latency_cycles %0d", latency_cycle);
+      else
+        $error("latency of %0d core cycles from T0 to the lane output, above the limit of %0d", latency_cycle, LATENCY_LIMIT);
+    end
+  end
+
+  // a run whose lanes carried words must have measured one
+  always_ff @(posedge clk_demapper) begin
+    if (rst_demapper || !armed) begin
+      lane_word_seen <= 1'b0;
+    end else if (cl_valid != '0) begin
+      lane_word_seen <= 1'b1;
+    end
+  end
+
+  final begin
+    assert (!lane_word_seen || latency_most != '0)
+      else $error("words reached the lanes, but no latency was measured");
+  end
 
 endmodule

@@ -8,7 +8,11 @@ module dmx_lanes (
 
   output logic [4*128-1:0] cl_data,
   output logic [3:0]       cl_valid,
-  output logic [4*4-1:0]   cl_id
+  output logic [4*4-1:0]   cl_id,
+
+  // read cycle of each word, for the latency check alone
+  input  logic [4*16-1:0]  crossbar_stamp,
+  output logic [4*16-1:0]  cl_stamp
 );
 
   // lane of each word: the number of words kept ahead of it
@@ -41,13 +45,15 @@ module dmx_lanes (
 
   // demapper register and lane selects
   logic [127:0]       demap_data [4];
+  logic [15:0]        demap_stamp [4];
   logic [SELECTS-1:0] select;
   logic [3:0]         lane_id [4];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (crossbar_valid[s]) begin
-        demap_data[s] <= crossbar_data[128*s +: 128];
+        demap_data[s]  <= crossbar_data[128*s +: 128];
+        demap_stamp[s] <= crossbar_stamp[16*s +: 16];
       end
     end
   end
@@ -68,17 +74,21 @@ module dmx_lanes (
 
   // compact onto lanes, zero where no word is selected
   logic [127:0] lane_data [4];
+  logic [15:0]  lane_stamp [4];
   logic [3:0]   lane_valid;
   logic [3:0]   lane_client [4];
   logic [127:0] compact [4];
+  logic [15:0]  compact_stamp [4];
   logic [3:0]   compact_valid;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       compact[lane]       = '0;
+      compact_stamp[lane] = '0;
       compact_valid[lane] = 1'b0;
       for (int s = lane; s < 4; s++) begin
         compact[lane]       = compact[lane] | (demap_data[s] & {128{select[select_bit(lane, s)]}});
+        compact_stamp[lane] = compact_stamp[lane] | (demap_stamp[s] & {16{select[select_bit(lane, s)]}});
         compact_valid[lane] = compact_valid[lane] | select[select_bit(lane, s)];
       end
     end
@@ -86,7 +96,8 @@ module dmx_lanes (
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_data[lane] <= compact[lane];
+      lane_data[lane]  <= compact[lane];
+      lane_stamp[lane] <= compact_stamp[lane];
     end
   end
 
@@ -113,6 +124,12 @@ module dmx_lanes (
       end else begin
         cl_data[128*lane +: 128] <= lane_data[lane];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      cl_stamp[16*lane +: 16] <= lane_stamp[lane];
     end
   end
 
