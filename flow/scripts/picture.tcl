@@ -10,6 +10,10 @@ gui::show {
     gui::set_display_controls "Nets/Power" visible true
     gui::set_display_controls "Nets/Ground" visible true
   }
+  if { [string match *6_final* $::env(PICTURE_DEF)] } {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
