@@ -6,13 +6,18 @@ cycle that is spent outside the level. An input's budget is its input delay
 and an output's budget is its output delay. Budgets count from the mean
 arrival of the port's clock at the level's registers, so a port register that
 is clocked early or late against that mean gains or loses the difference.
-The minimum delay is 0 on every port, which leaves each hold check to the
+The minimum delay is 0 on every top port, which leaves each hold check to the
 level itself.
 
-The top's budgets are the specification's. The partition's budgets on its
-west edge are the same as the top's, because its west edge lies on the die
-edge. Its east edge faces the top's own logic, and those budgets are derived
-below. The constraints are ``constraints/lagos_dmx.sdc`` and
+The top's budgets are the specification's. The receive inputs have no top
+register on their clock, so the top counts them from its ``rx_clk<k>`` ports.
+The client lanes count from the mean ``core_clk`` arrival like every other
+port, because the chip balances its capture clock to the block's insertion.
+T9 is balanced with the other sinks, so the lanes keep 443 ps after
+uncertainty less T9's offset from the mean, which sign-off's port-register
+check bounds. The partition's west budgets are derived from the top's through
+the west strip's buffers, and its east edge faces the top's own logic. Both are
+derived below. The constraints are ``constraints/lagos_dmx.sdc`` and
 ``constraints/lagos_slice.sdc``, each serving both modes.
 
 Top level
@@ -36,16 +41,47 @@ Scan chains 9k to 9k+7 run on ``rx_clk<k>``, 9k+8 and 36 to 50 on
 Partition
 ---------
 
-=====================================  ==========  ===============  ===============
-port                                   clock       func             shift
-=====================================  ==========  ===============  ===============
-``rx_data``, ``rx_valid``              rx_clk      input 520 ps     input 4.0 ns
-``sl_*``, ``st_*``                     core_clk    output 470 ps    output 4.0 ns
-``cf_*``                               core_clk    input 520 ps     input 4.0 ns
-``scan_in[7:0]``, ``scan_out[7:0]``    rx_clk      470 ps each way  4.0 ns each way
-``scan_in[8]``, ``scan_out[8]``        core_clk    376 ps each way  4.0 ns each way
-``rx_rst_n``, ``core_rst_n``           none        940 ps at most   940 ps at most
-=====================================  ==========  ===============  ===============
+=====================================  ==========  ===================  ===============
+port                                   clock       func                 shift
+=====================================  ==========  ===================  ===============
+``rx_data``, ``rx_valid``              rx_clk pin  input 526 / -2 ps    input 4.006 ns
+``sl_*``, ``st_*``                     core_clk    output 470 ps        output 4.0 ns
+``cf_*``                               core_clk    input 520 ps         input 4.0 ns
+``scan_in[7:0]``                       rx_clk pin  input 476 / -2 ps    input 4.006 ns
+``scan_out[7:0]``                      rx_clk pin  output 530 ps        output 4.06 ns
+``scan_in[8]``                         core_clk    input 506 / 23.8 ps  input 4.13 ns
+                                       pin
+``scan_out[8]``                        core_clk    output 406 ps        output 4.03 ns
+``rx_rst_n``, ``core_rst_n``           none        940 ps at most       940 ps at most
+=====================================  ==========  ===================  ===============
+
+Where two figures are given they are the maximum and minimum input delay.
+
+West strip
+~~~~~~~~~~
+
+Every west port of the top reaches its partition pin through a BUFx4f in the
+west strip, ``rx_clk<k>`` included. An ``rx_clk`` input therefore sees the
+top's budget shifted by the data buffer's delay less the clock buffer's, at
+most 6 ps later at SS and 2 ps earlier at FF with the derates, and an
+``rx_clk`` scan output pays both buffers, at most 60 ps at SS. Chain 8's input
+has no clock buffer to offset its data buffer, and ``core_clk`` enters the
+partition on its east edge, so it counts from the partition's ``core_clk``
+pin. Its earliest arrival is the top's offset from that pin to the mean
+arrival plus the strip buffer, read off the top's hold paths with their
+derates (run T8), less 6 ps of margin.
+
+=======  ===========================  ============  ==============
+corner   offset from pin to the mean  port and      earliest
+                                      buffer        arrival
+=======  ===========================  ============  ==============
+SS       10.6 ps                      36.0 ps       40.6 ps
+FF       12.6 ps                      17.2 ps       23.8 ps
+=======  ===========================  ============  ==============
+
+The partition's own session times both corners at once and takes the earlier
+arrival. Its latest arrival bounds setup generously (90 ps and 40 ps at SS).
+Its chain 8 output pays the strip buffer, at most 30 ps at SS.
 
 Slice stream and status
 ~~~~~~~~~~~~~~~~~~~~~~~

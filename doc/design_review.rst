@@ -4,8 +4,9 @@ LAGOS-DMX design review
 Each fault below was shown on a concrete case worked through the
 specification, and the specification was then corrected. R1 to R12 were found
 before design work began, and S1 to S6 on a second pass over the
-specification while the RTL was written. A later change of the architecture is
-checked the same way and entered here.
+specification while the RTL was written. L1 and L2 come from a later change of
+the architecture (the west port-buffer strip, budgets from the mean clock
+arrival and die area goals), checked the same way.
 
 A serious fault delivers wrong client data, loses a transfer or misses a
 target of the specification. A moderate one gives wrong data only to a client
@@ -171,13 +172,18 @@ that software is adding. Bench runs are named by their ``+test`` argument.
        400 ps insertion, 43 ps remain for clock-to-output and the output
        buffer at SS.
      - serious
-     - The budget counts from the ``core_clk`` pin, and T9 is clocked early on
-       purpose at about 300 ps, within the 100 ps skew limit. T8 to T9 closes
-       in the shorter cycle.
-     - trunk report, ``make own-flat-timing``, and the lane registers'
-       ``[[timing.offset]]`` entry in the top's sign-off configuration
-     - built: T9 at 281 ps mean, 84 ps ahead of T8 (trunk report, run T6);
-       the flat run waits for both routed levels
+     - The case counted the budget from the ``core_clk`` pin. The budget
+       counts from the mean ``core_clk`` arrival at the registers, as every
+       port budget does, and the chip's capture clock is balanced to the
+       block's insertion ("LAGOS-DMX integration notes", section "Clocks").
+       T9 is balanced with the other sinks and is not clocked early, which
+       also removes the 105.7 ps offset behind the 126 ps skew across levels
+       of run T7. The budget left from T9's clock is 443 ps less T9's offset
+       from the mean (case L2).
+     - the top's sign-off slack on ``cl_*`` and its clocks check
+     - closed: the early lane clock and its ``[[timing.offset]]`` entry were
+       removed in run T9; lane outputs at +267.0 ps setup at SS, +50.5 ps
+       hold at FF
    * - S4
      - A slice that loses framing keeps sending garbage as valid client data,
        because reading stopped only on a frame start mismatch.
@@ -208,3 +214,29 @@ that software is adding. Bench runs are named by their ``+test`` argument.
        interface", section "Register map").
      - ``test=live_add``
      - fixed, test passes
+   * - L1
+     - ``scan_in[8]`` of each partition is on ``core_clk``, which reaches the
+       partition on its east edge, so no clock buffer in the west strip
+       offsets the new data buffer. Counted from the partition's own mean
+       arrival, its hold repair leaves out its 81 ps tree (-16 ps at SS and
+       -20 ps at FF in run T7).
+     - serious
+     - The partition counts its ``core_clk`` west input from its ``core_clk``
+       pin, plus the top's offset from that pin to the mean arrival and the
+       strip buffer's delay at each corner, read off the top's hold paths with
+       their derates and less 6 ps (``constraints/lagos_slice.sdc``).
+     - the top's sign-off hold at SS and FF on ``scan_in[8]``, ``[17]``,
+       ``[26]`` and ``[35]``, and flat timing at FF
+     - fixed in run P7 and T9: hold +67.8 ps at SS and +18.9 ps at FF on the
+       worst of the four (+1.0 ps at FF in run T8, before the partition took
+       the measured offset)
+   * - L2
+     - The lane budget 941 - 28 - 470 = 443 ps counts from the mean arrival,
+       but T9 may sit after it, and the late derate adds about 20 ps on 400 ps
+       of insertion.
+     - moderate
+     - The budget is stated as 443 ps less T9's offset from the mean, and the
+       sign-off's port-register check bounds that offset.
+     - the top's sign-off clocks check and slack on ``cl_*``
+     - holds in run T9: T9 within 31.0 ps of the mean at SS and 18.4 ps at FF
+       (clocks check passed), ``cl_*`` setup slack +267.0 ps at SS
