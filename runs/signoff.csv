@@ -1,16 +1,17 @@
 name,figure,value
 lagos_slice,bench_cycles,87038
+lagos_slice,bench_latency_cycles,9
 lagos_slice,bench_line_gbps,435.4
-lagos_slice,cell_area_um2,2409.27
+lagos_slice,cell_area_um2,2429.6
 lagos_slice,core_area_um2,3791.21
 lagos_slice,die_area_um2,4112.78
 lagos_slice,excepted_endpoints,800
 lagos_slice,exceptions,10
-lagos_slice,hold_slack_ns,0.011479
+lagos_slice,hold_slack_ns,0.011159
 lagos_slice,max_delays_ns,0.94
 lagos_slice,period_ns,0.941
-lagos_slice,power_mw,6.85541
-lagos_slice,setup_slack_ns,0.085395
+lagos_slice,power_mw,7.01253
+lagos_slice,setup_slack_ns,0.081306
 lagos_slice,synth_cells,8790
 lagos_slice,timed_endpoints,16964
-lagos_slice,wire_length_um,56947.6
+lagos_slice,wire_length_um,57200.8
