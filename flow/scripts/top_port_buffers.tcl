@@ -33,8 +33,10 @@ foreach inst [$block getInsts] {
       -net_name $name -location [list $strip_x [ord::dbu_to_microns $pin_y]]]
     set buffer [$block findInst [get_full_name $buffer]]
     lappend strip_buffers $buffer
+    # the buffer's signal nets only: its supply pins are on VDD and VSS, which must stay open to
+    # the global connections of the cells that come later
     foreach buffer_term [$buffer getITerms] {
-      if { [$buffer_term getNet] != "NULL" } {
+      if { [$buffer_term getNet] != "NULL" && [[$buffer_term getNet] getSigType] == "SIGNAL" } {
         [$buffer_term getNet] setDoNotTouch 1
       }
     }
