@@ -4,9 +4,8 @@ LAGOS-DMX interface
 LAGOS-DMX receives the four 128-bit slices of an OTUC4 signal, each on its own
 receive clock, and delivers the ODUflex clients that they carry on four 128-bit
 client lanes in the core clock. Software configures it through a four-phase
-register port on a housekeeping clock. This document gives everything that is
-seen at the ports of the top level ``lagos_dmx`` and of the partition
-``lagos_slice``, and the register map.
+register port on a housekeeping clock. The block is the top level
+``lagos_dmx``, which contains four copies of the partition ``lagos_slice``.
 
 Byte and bit order
 ------------------
@@ -97,8 +96,11 @@ Otherwise the client keeps the Cm of the previous multiframe.
 Top level ``lagos_dmx``
 -----------------------
 
-``NUM_CLIENTS`` sets the number of client contexts (8 to 16). Client IDs are
-0 to ``NUM_CLIENTS`` - 1.
+``NUM_CLIENTS`` sets the number of client contexts (8 to 16) and is 16 in
+this design. Client IDs are 0 to ``NUM_CLIENTS`` - 1. Every input is sampled
+and every output changes at the rising edge of its clock. The port budgets
+and the clock insertion to which the chip balances its own registers are
+given in "LAGOS-DMX integration notes".
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -124,8 +126,10 @@ rx_data<k>[127:0]   in   rx_clk<k>   slice data
 rx_valid<k>         in   rx_clk<k>   rx_data<k> holds a word of the slice
 ==================  ===  ==========  ==========================================
 
-``rx_valid<k>`` may be high in every cycle. At the OTUC rate (105.258 Gb/s) a
-slice brings 822.3 million words a second, high in 96.7% of cycles.
+``rx_valid<k>`` may be high in every cycle and has no other rule. At the
+OTUC rate (105.258 Gb/s) a slice brings 822.3 million words a second, high
+in 96.7% of cycles. The inputs of a slice that is out of service or in reset
+are ignored.
 
 Client lanes (j = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,15 +137,16 @@ Client lanes (j = 0 to 3)
 =====================  ===  ========  ===========================================
 port                   dir  clock     description
 =====================  ===  ========  ===========================================
-cl_data<j>[127:0] out       core_clk  one 16-byte word of client cl_id<j>
+cl_data<j>[127:0]      out  core_clk  one 16-byte word of client cl_id<j>
 cl_valid<j>            out  core_clk  lane j carries a word in this cycle
 cl_id<j>[3:0]          out  core_clk  client of the word
 =====================  ===  ========  ===========================================
 
 In a cycle, the words carried are on lanes 0 to n-1 (n = 0 to 4), in slice
-order. A client's data is the sequence of its words in cycle order and, within
-a cycle, in lane order. ``cl_data<j>`` and ``cl_id<j>`` are 0 when
-``cl_valid<j>`` is low.
+order. A client's data is the sequence of its words in cycle order and,
+within a cycle, in lane order. ``cl_data<j>`` and ``cl_id<j>`` are 0 when
+``cl_valid<j>`` is low. The lanes have no back pressure, because at most
+four client words leave in a cycle.
 
 Register port
 ~~~~~~~~~~~~~
@@ -150,27 +155,42 @@ Register port
 port                 dir  clock    description
 ===================  ===  =======  =============================================
 reg_req              in   reg_clk  request
-reg_we               in   reg_clk  write (1) or read (0), stable while reg_req
-reg_addr[11:0]       in   reg_clk  register word address, stable while reg_req
-reg_wdata[31:0] in        reg_clk  write data, stable while reg_req
+reg_we               in   reg_clk  write (1) or read (0)
+reg_addr[11:0]       in   reg_clk  register word address
+reg_wdata[31:0]      in   reg_clk  write data
 reg_ack              out  reg_clk  acknowledge
-reg_rdata[31:0] out       reg_clk  read data, valid while reg_ack is high
+reg_rdata[31:0]      out  reg_clk  read data
 ===================  ===  =======  =============================================
 
 A transfer is a four-phase handshake. The host raises ``reg_req`` with
-``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. LAGOS-DMX performs the
-access in ``core_clk`` and raises ``reg_ack``. The host then drops
-``reg_req``, and LAGOS-DMX drops ``reg_ack``. The host raises ``reg_req``
-again only after ``reg_ack`` is low.
+``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all four stable until
+it sees ``reg_ack`` high. LAGOS-DMX performs the access on ``core_clk`` and
+then raises ``reg_ack``. The host drops ``reg_req``, LAGOS-DMX drops
+``reg_ack``, and the host raises ``reg_req`` again only after it has seen
+``reg_ack`` low. Only the request and acknowledge toggles cross between the
+clocks, so the timing below holds for any phase of the two clocks.
 
-Both resets reach the port through synchronizers, so they act a few cycles
-after assertion. From 3 ``reg_clk`` cycles after ``reg_rst_n`` is asserted,
-and from 3 ``core_clk`` plus 3 ``reg_clk`` cycles after ``core_rst_n`` is
-asserted, ``reg_ack`` is low and no access is performed, until 10 ``reg_clk``
-cycles (80 ns) after the later of the two is released. An access already
-under way in the first 3 ``core_clk`` cycles after assertion may still be
-performed. The port responds to the level of ``reg_req``, so a request that
-is held through a reset is served once the reset has ended.
+=============================  ================================================================
+event                          timing
+=============================  ================================================================
+access on ``core_clk``         performed between the request and ``reg_ack``. A write has taken
+                               effect, and a read has sampled its register, by the time
+                               ``reg_ack`` rises.
+``reg_ack`` rises              4 or 5 ``reg_clk`` cycles after the first edge that samples
+                               ``reg_req`` high, one more where a synchronizer resolves late
+``reg_rdata``                  set at the edge that raises ``reg_ack`` and held until the next
+                               acknowledge. For a read it is the register's value. For a write it
+                               is the addressed register's value before the write, and software
+                               ignores it.
+``reg_ack`` falls              at the second edge that samples ``reg_req`` low
+whole transfer                 7 ``reg_clk`` cycles with a host that answers within half a cycle
+                               (bench run ``resets``)
+=============================  ================================================================
+
+A request raised while ``reg_ack`` is still high is not seen as a new
+transfer. The port responds to the level of ``reg_req``, so a request held
+through a reset is served once the port's settle time after the reset has
+passed (see "Resets").
 
 Scan
 ~~~~
@@ -191,67 +211,108 @@ No chain is longer than 512 flip-flops and no chain mixes clocks.
 Register map
 ------------
 
-Addresses are word addresses on ``reg_addr``. Unlisted addresses read 0 and
-ignore writes. RW fields reset to the value given, on ``core_rst_n``.
+Addresses are word addresses on ``reg_addr``. Unlisted addresses, including
+every address with ``reg_addr[11:8]`` not 0, read 0 and ignore writes. Bits
+not listed read 0 and ignore writes, and no register takes write data above
+bit 14. Every register is reset by ``core_rst_n`` alone.
 
-=============  ==================  ====  ============================================
-address        name                type  fields
-=============  ==================  ====  ============================================
-0x000          ID                  RO    31:0 = 0x4C474D58
-0x001          CONTROL             RW    0 DP_ENABLE (0): datapath in service.
-                                         2:1 SERVICE (0): 0 OTUC4 (slices 0 to 3),
-                                         1 OTUC3 (slices 0 to 2), 2 and 3 OTUC2
-                                         (slices 0 and 1)
-0x002          ALARM_FRAMES        RW    11:0 (2584): frames that OOF lasts before
-                                         LOF, and OOM before LOM; also the frames in
-                                         frame before LOF clears
-0x003          STATUS              RO    3:0 OOF, 7:4 LOF, 11:8 LOM of slices 3..0,
-                                         12 ALIGNED, 19:16 slice receive side in
-                                         reset
-0x004          ALARM               W1C   3:0 OOF, 7:4 LOF, 11:8 LOM seen since
-                                         cleared, 12 DESKEW_OVERFLOW, 13 REALIGN
-                                         (alignment lost), 14 JC_CRC (a JC set
-                                         rejected: bad CRC, or Cm above 952)
-0x005          SKEW                RO    8k+7:8k: words by which slice k was ahead of
-                                         the last slice at the last alignment,
-                                         counted after the clock crossings (within
-                                         2 words of the skew at the pins)
-0x008..0x00B   BIP_COUNT<k>        RC    31:0: BIP-8 errors of slice k, saturating,
-                                         counted while the datapath is in service
-0x00C          OH_CTRL             RW    1:0 (0) slice. A write starts a snapshot.
-                                         31 BUSY (RO) until the snapshot is taken
-0x010..0x01F   OH_DATA<w>          RO    word w of the snapshot: bytes 4w..4w+3 of
-                                         the overhead words of rows 0 to 3, byte
-                                         4w in bits 31:24
-0x020..0x02F   CLIENT_CTRL<c>      RW    0 ENABLE (0)
-0x030..0x03F   CLIENT_STATUS<c>    RO    9:0 Cm in use, 16 CM_VALID, 17 ACTIVE,
-                                         18 II, 19 DI of the last accepted JC
-0x040..0x08F   SLOTMAP<e>          RW    3:0 (0) client, 4 (0) IN_USE, for slot
-                                         e = 20 s + k
-0x090..0x0DF   MSI<e>              RO    7:0 received MSI byte of slot e
-=============  ==================  ====  ============================================
+=============  ==================  ============================================
+address        register            content
+=============  ==================  ============================================
+0x000          ID                  block identifier
+0x001          CONTROL             datapath and slice service
+0x002          ALARM_FRAMES        persistence of LOF and LOM
+0x003          STATUS              slice and alignment state
+0x004          ALARM               latched alarms
+0x005          SKEW                skew found at the last alignment
+0x008..0x00B   BIP_COUNT<k>        BIP-8 errors of slice k
+0x00C          OH_CTRL             overhead snapshot request
+0x010..0x01F   OH_DATA<w>          overhead snapshot, word w
+0x020..0x02F   CLIENT_CTRL<c>      client c enable
+0x030..0x03F   CLIENT_STATUS<c>    client c state
+0x040..0x08F   SLOTMAP<e>          slot e = 20 s + k of the OTUC4
+0x090..0x0DF   MSI<e>              received MSI of slot e
+=============  ==================  ============================================
+
+Access types: RW is read and write. RO is read only. W1C is cleared where 1
+is written. RC is cleared by a read, and a write has no effect on it.
+
+==================  =======  ===============  ======  ===========  ================================================
+register            bits     field            access  reset        description
+==================  =======  ===============  ======  ===========  ================================================
+ID                  31:0     ID               RO      0x4C474D58
+CONTROL             0        DP_ENABLE        RW      0            datapath (deskew, crossbar, demapper) in
+                                                                   service
+CONTROL             2:1      SERVICE          RW      0            0 OTUC4 (slices 0 to 3), 1 OTUC3 (slices 0 to
+                                                                   2), 2 and 3 OTUC2 (slices 0 and 1)
+ALARM_FRAMES        11:0     FRAMES           RW      2584         frame periods that OOF lasts before LOF is
+                                                                   set and IF before it clears, and frames that
+                                                                   the multiframe stays unlocked before LOM is
+                                                                   set and locked before it clears, both
+                                                                   counted in frame
+STATUS              3:0      OOF              RO      see text     slice k out of frame, in bit k
+STATUS              7:4      LOF              RO      see text     loss of frame of slice k, in bit 4 + k
+STATUS              11:8     LOM              RO      see text     loss of multiframe of slice k, in bit 8 + k
+STATUS              12       ALIGNED          RO      0            the slices in service are aligned and read
+STATUS              19:16    RX_RESET         RO      see text     slice k's receive side is in reset or held
+                                                                   out of service, in bit 16 + k
+ALARM               3:0      OOF              W1C     0            OOF of slice k seen since cleared
+ALARM               7:4      LOF              W1C     0            LOF of slice k seen since cleared
+ALARM               11:8     LOM              W1C     0            LOM of slice k seen since cleared
+ALARM               12       DESKEW_OVERFLOW  W1C     0            a deskew buffer held more than 254 words
+ALARM               13       REALIGN          W1C     0            alignment was lost while ALIGNED was set
+ALARM               14       JC_CRC           W1C     0            a JC set was rejected: bad CRC, or Cm above 952
+SKEW                8k+7:8k  SKEW<k>          RO      0            words by which slice k led the last slice at
+                                                                   the last alignment, counted after the clock
+                                                                   crossings (within 2 words of the skew at the
+                                                                   pins), 0 for a slice out of service
+BIP_COUNT<k>        31:0     COUNT            RC      0            BIP-8 errors of slice k, saturating at
+                                                                   0xFFFFFFFF
+OH_CTRL             1:0      SLICE            RW      0            a write selects the slice and requests a
+                                                                   snapshot of it
+OH_CTRL             31       BUSY             RO      0            the snapshot of SLICE is not yet taken
+OH_DATA<w>          31:0     DATA             RO      none         overhead bytes 4w to 4w+3 of the snapshot,
+                                                                   byte 4w in bits 31:24
+CLIENT_CTRL<c>      0        ENABLE           RW      0            client c enabled
+CLIENT_STATUS<c>    9:0      CM               RO      0            Cm in use
+CLIENT_STATUS<c>    16       CM_VALID         RO      0            Cm was accepted since the last alignment
+CLIENT_STATUS<c>    17       ACTIVE           RO      0            ENABLE is in effect, CM_VALID is set and the
+                                                                   slices are aligned
+CLIENT_STATUS<c>    18       II               RO      0            II of the last accepted JC
+CLIENT_STATUS<c>    19       DI               RO      0            DI of the last accepted JC
+SLOTMAP<e>          3:0      CLIENT           RW      0            client that slot e carries
+SLOTMAP<e>          4        IN_USE           RW      0            slot e carries a client
+MSI<e>              7:0      MSI              RO      0            received MSI byte of slot e
+==================  =======  ===============  ======  ===========  ================================================
 
 Only clients below ``NUM_CLIENTS`` have CLIENT_CTRL and CLIENT_STATUS
-registers; the others read 0. A slot map entry that names a client at or
-above ``NUM_CLIENTS`` is unassigned.
+registers, and the others read 0. A slot map entry that names a client at or
+above ``NUM_CLIENTS``, or whose IN_USE is 0, is unassigned, and the words of
+that slot are dropped.
 
-RC registers are cleared by a read. An increment in the same ``core_clk``
-cycle as the clearing read is kept and appears in the next read, so no error
-is lost.
+STATUS follows the slices, a few ``core_clk`` cycles behind them. After all
+resets every slice is out of frame, so OOF reads 0xF until the slices have
+framed. RX_RESET of a slice reads 1 while its ``rx_rst_n<k>`` is asserted
+and until the reset has crossed into ``core_clk``, and while the slice is out
+of service. ALARM is set by the same levels, so its OOF bits are also set
+after all resets.
 
-W1C fields are cleared by writing 1. An alarm raised in the same cycle as the
-clearing write stays set, and a field whose condition still holds (OOF, LOF
-or LOM) is set again at once.
+SKEW, MSI and CLIENT_STATUS belong to the datapath and read 0 while the
+datapath is out of service. After a new alignment, CM_VALID is clear while
+CM, II and DI keep their last values.
 
-A slot map entry takes effect at once, and software changes the entries of a
-client only while that client is inactive: after clearing ENABLE, software
-waits until ACTIVE reads 0 (at most one multiframe, 23.3 us). Setting or clearing ENABLE takes
-effect at the next OMFI 0 mark of the aligned stream, so a client starts and
-stops on a multiframe boundary. CONTROL changes take effect at once, with the
-drains described below.
+The overhead snapshot holds the 64 overhead bytes (word 0 of rows 0 to 3,
+descrambled, FAS included) of one frame that the slice received in frame,
+byte 16 r + b being byte b of row r. OH_DATA has no reset value and is
+defined once a snapshot of the selected slice has been taken. A write to
+OH_CTRL sets BUSY, and the slice serves the request at the first frame start
+that follows a whole frame received in frame, taking that frame. BUSY clears
+within about 2.5 us of the write for a slice in frame, and stays set while the
+slice is out of frame or out of service.
 
 The received MSI of slot k of slice s is PSI byte 2 + k of slice s, captured
-when the MFAS of the aligned stream is 2 + k.
+when the MFAS of the aligned stream is 2 + k, so the MSI of every slot has
+been captured 22 frames (26 us) after alignment.
 
 Operation
 ---------
@@ -259,13 +320,19 @@ Operation
 Service and datapath
 ~~~~~~~~~~~~~~~~~~~~
 
-A slice is in service when SERVICE includes it. A slice that is out of
-service is held in reset on both its clocks, its ``sl_valid`` is ignored and
-its slice clock gate is closed once the hold has been applied. The datapath
-(deskew, crossbar and demapper) is in service while DP_ENABLE is 1. Clearing
-DP_ENABLE stops the deskew from reading, drops every ``cl_valid<j>`` within
-12 ``core_clk`` cycles, and clears the region's valid registers before its
-clock gates close. Setting DP_ENABLE starts a new alignment.
+A slice is in service when SERVICE includes it. A slice out of service is
+held in reset on both its clocks, its words are ignored, and its slice clock
+gate closes 16 ``core_clk`` cycles after it leaves service. A slice that
+returns to service is released from reset 16 cycles after the write and
+starts framing from OOF.
+
+The datapath (deskew, crossbar and demapper) is in service while DP_ENABLE
+is 1. Setting DP_ENABLE releases the datapath from reset 17 ``core_clk``
+cycles after the write and starts a new alignment. Clearing DP_ENABLE stops
+the deskew from reading at once. The last ``cl_valid<j>`` comes at most 8
+``core_clk`` cycles after the write, before ``reg_ack`` of that write rises.
+The datapath is held in reset from 16 cycles after the write, and its three
+clock gates close 16 cycles after that.
 
 Deskew and alignment
 ~~~~~~~~~~~~~~~~~~~~
@@ -291,8 +358,9 @@ Alignment is checked at every frame start: each in-service slice's frame
 start must be read in the same cycle. The following stop reading, clear
 ALIGNED, squelch every client and start a new alignment: a frame start
 mismatch, an in-service slice entering OOF or being reset, a change of
-SERVICE, DP_ENABLE, and a deskew overflow. REALIGN is set when alignment is
-lost while ALIGNED was set.
+SERVICE or DP_ENABLE, and a deskew overflow. REALIGN is set when alignment is
+lost while ALIGNED was set, which includes a change of SERVICE and the
+clearing of DP_ENABLE.
 
 A slice that loses or gains a word is caught at its next frame start, where
 its frame start no longer meets the others. A slice whose byte alignment
@@ -305,11 +373,23 @@ OMFI bytes.
 Client start
 ~~~~~~~~~~~~
 
-After a new alignment, each client stays squelched (no ``cl_valid<j>`` for
-its words) until the first OMFI 0 mark that follows a multiframe in which its
-JC1 to JC3 were accepted (correct CRC and Cm at most 952). CM_VALID is then set, and the
-client's words flow from that multiframe on. A client is ACTIVE while it is
-enabled, CM_VALID is set and the stream is aligned.
+The slot counter and the GMP period of every client are loaded at the OMFI 0
+mark of slice 0 in the aligned stream. The marks of the other slices are not
+used, so the OMFI of aligned frames of all slices must be equal, which is an
+input condition.
+
+A client's JC is taken whenever one of its slots is mapped (IN_USE set),
+whether or not it is enabled, so CM_VALID and CM of a mapped client follow
+its JC while ENABLE is 0. ENABLE is taken at each OMFI 0 mark, so a client
+starts and stops on a multiframe boundary. After a new alignment, each client
+stays squelched (no ``cl_valid<j>`` for its words) until the first OMFI 0
+mark that follows a multiframe in which its JC1 to JC3 were accepted
+(correct CRC and Cm at most 952). CM_VALID is then set, and the client's
+words flow from that multiframe on.
+
+Software changes the slot map entries of a client only while it is
+inactive: after clearing ENABLE, it waits until ACTIVE reads 0, at most one
+multiframe (23.3 us), or maps a new client before setting ENABLE.
 
 Latency
 ~~~~~~~
@@ -318,44 +398,184 @@ Latency is counted in ``core_clk`` cycles from the cycle in which a word is
 taken into the top's slice input register (T0) to the cycle in which it is on
 ``cl_data<j>``. It is 9 cycles when the deskew buffer of the last slice holds
 no word ahead of it. The deskew wait of the leading slices comes on top.
+Every run of the top's bench measures the latency of each word on the lanes,
+with the wait left out, and prints the largest as the figure
+``latency_cycles``. The run fails above 10 cycles.
 
 Resets
 ------
-
-==============  ===============================================================
-reset           what it clears
-==============  ===============================================================
-rx_rst_n<k>     slice k's receive side and the read side of its FIFO. The
-                top sees slice k in reset (STATUS 19:16) and, if slice k is
-                in service, starts a new alignment.
-core_rst_n      every ``core_clk`` register of both levels, including the
-                register block, the FIFO write sides and the register port's
-                core side through their synchronizers.
-reg_rst_n       the register port on ``reg_clk`` and its handshake on the core
-                side.
-==============  ===============================================================
 
 Every raw reset is sampled by a two-flop synchronizer in each domain that it
 clears, and the registers behind it are cleared synchronously. Every clock
 gate is open while the port reset of its domain is asserted and for 8 cycles
 after its release, and for 16 cycles at the start and at the end of an
-out-of-service hold. The steady hold does not open it. The minimum assertion
-of each reset is:
+out-of-service hold. The steady hold does not open it. While a reset is
+asserted, the ports behind it refuse transfers: ``reg_ack`` stays low,
+``cl_valid<j>`` stays low and slice words are dropped.
 
-==============  ============  ===============================================
-reset           minimum       reason
-==============  ============  ===============================================
-rx_rst_n<k>     40 ns         2 + 8 cycles of rx_clk<k> in the partition, and
-                              the crossing of the reset into core_clk
-core_rst_n      80 ns         the register port's core side and the crossing
-                              into reg_clk (2 reg_clk cycles ahead of
-                              8 ns each, plus synchronizers)
-reg_rst_n       40 ns         4 reg_clk cycles
-==============  ============  ===============================================
+=============  ==============================================================  ======================
+reset          what it does alone                                              bench
+=============  ==============================================================  ======================
+rx_rst_n<k>    Slice k's receive side and FIFO are cleared and its words are   ``resets``,
+               dropped. If slice k is in service, reading stops within a few   ``service`` (slice
+               ``core_clk`` cycles, ALIGNED clears, REALIGN is set and every   out of service)
+               client is squelched. STATUS shows the slice in reset and OOF.
+               After the release the slice frames again, and a new alignment
+               follows at the next multiframe start that all slices share.
+               For a slice out of service the top sees no change. Registers,
+               the other slices and the register port are not affected.
+core_rst_n     Every ``core_clk`` register of both levels is cleared: the      ``resets``
+               register block with all configuration, the alignment, the
+               client state, the lanes and the FIFO write sides, and the
+               register port's handshake on both clocks. ``cl_valid<j>``,
+               ``cl_id<j>`` and ``cl_data<j>`` are 0 from the fourth
+               ``core_clk`` edge after assertion. The receive sides keep
+               their framing state. After the release every register holds
+               its reset value, so the datapath is out of service.
+reg_rst_n      The register port on ``reg_clk`` and its handshake on the core  ``resets``
+               side are cleared. Registers and traffic are not affected.
+=============  ==============================================================  ======================
 
-Ports and interfaces behind a reset refuse transfers while it is asserted:
-``reg_ack`` stays low, ``cl_valid<j>`` stays low and slice words are
-dropped.
+The minimum assertion of each reset covers the synchronizers, gates and
+handshakes that it must clear:
+
+=============  ========  ===========================================================================
+reset          minimum   derivation
+=============  ========  ===========================================================================
+rx_rst_n<k>    40 ns     2 ``rx_clk<k>`` cycles through the synchronizer, 2 to open the receive gate
+                         and 1 to apply the reset (5.9 ns), and 3 ``core_clk`` cycles on the core
+                         side, with margin
+core_rst_n     80 ns     3 ``core_clk`` cycles to the synchronized reset, then the register port's
+                         ``reg_clk`` synchronizer must see it at 2 edges (16 ns). The slice gates
+                         open within 3 cycles and the partitions' synchronizers need 3 more. 80 ns is
+                         the register port's settle time of 10 ``reg_clk`` cycles.
+reg_rst_n      40 ns     2 ``reg_clk`` cycles through the synchronizer and 1 to clear the port
+                         (24 ns), taken as 5 cycles
+=============  ========  ===========================================================================
+
+Both ``reg_rst_n`` and ``core_rst_n`` reach the register port through
+synchronizers. ``reg_ack`` is low from the third ``reg_clk`` edge after
+``reg_rst_n`` is asserted, and from 3 ``core_clk`` plus 3 ``reg_clk`` edges
+after ``core_rst_n`` is asserted. An access whose ``core_clk`` access cycle
+falls within the first 3 ``core_clk`` cycles after assertion may still be
+performed, and its acknowledge is lost. After the later of the two resets is
+released, the port takes no request for 2 synchronizer cycles and a settle
+time of 10 ``reg_clk`` cycles (96 ns in all), and then serves a request
+that is high.
+
+The bench runs the resets at these lengths alone and together, from an
+unknown start state with every service setting (the four-state run), in
+mid-traffic, with an access in the first cycle after each reset ends, and
+over every half ``reg_clk`` cycle of a register transfer (run ``resets``).
+
+Concurrent requests
+-------------------
+
+Wherever two requests can meet on one register or resource, the outcome is
+fixed by the RTL as below, or the order is free. "Not tested" means that the
+bench does not drive the case, and the outcome rests on the RTL alone.
+
+Register block and core-side updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================  ====================================================  ======================
+case                                      outcome                                               bench
+========================================  ====================================================  ======================
+ALARM written with 1 in the cycle in      The bit stays set. A bit whose condition lasts        ``regs`` for a lasting
+which its alarm is raised                 (OOF, LOF, LOM) is raised in every cycle, so it       condition. The same
+                                          cannot be cleared while the condition holds.          cycle is not tested.
+BIP_COUNT read in the cycle of an         The read returns the count before the increment,      ``regs`` (reads while
+increment                                 and the counter restarts from that increment, so no   errors are counted,
+                                          error is lost or counted twice.                       sums checked)
+Read of STATUS, SKEW, CLIENT_STATUS or    All fields of the register are taken in one           ``regs``, ``gmp``
+MSI while they change                     ``core_clk`` cycle. In CLIENT_STATUS, CM and
+                                          CM_VALID change together at an OMFI 0 mark, and II
+                                          and DI when the JC is accepted, a multiframe
+                                          earlier.
+OH_CTRL written while BUSY is 1           For the same slice, the request toggles back: either  not tested
+                                          no new snapshot is taken and BUSY clears with the
+                                          older snapshot in OH_DATA, or a further snapshot
+                                          follows. For another slice, BUSY and OH_DATA follow
+                                          the new slice and the first request completes on
+                                          its own. Software writes OH_CTRL only while BUSY
+                                          is 0.
+ALARM_FRAMES written while the slices     Each partition takes the field through a              ``regs`` writes it
+count OOF or the multiframe lock          synchronizer without a handshake, so for one          before traffic only.
+                                          ``rx_clk`` cycle it can compare against a mix of      With traffic it is not
+                                          old and new bits. LOF or LOM of a slice can then be   tested.
+                                          set or cleared once, early. Software writes
+                                          ALARM_FRAMES while no slice is counting towards LOF
+                                          or LOM, or reads STATUS again after the write.
+========================================  ====================================================  ======================
+
+Configuration and the stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================  ====================================================  ======================
+case                                      outcome                                               bench
+========================================  ====================================================  ======================
+ENABLE written near an OMFI 0 mark        A write performed before the mark's ``core_clk``      ``live_add`` between
+                                          cycle takes effect at that mark. A write in that      marks. The same cycle
+                                          cycle or later takes effect at the next mark, one     is not tested.
+                                          multiframe (23.25 us) later.
+SLOTMAP written where neither the old     Free. The entry takes effect for the next word of     ``live_add``, ``regs``
+nor the new entry names an active client  that slot at the crossbar, and no active client is
+                                          affected.
+SLOTMAP written where the old or the new  The new entry steers the slot's words from the next   not tested
+entry names an active client              word on, and the JC may be taken from another slot.
+                                          The data of the clients named in the two entries
+                                          are not defined for the rest of that multiframe.
+                                          Other clients are not affected.
+SERVICE or DP_ENABLE written while a      The sequence in progress (16 cycles of leaving or     ``service``, ``omfi``
+previous change is still in sequence      entering service, or the datapath's 32-cycle drain    with time between
+                                          and reset) completes, and the new value is then       writes. A write within
+                                          followed.                                             a sequence is not
+                                                                                                tested.
+========================================  ====================================================  ======================
+
+Resets and transfers
+~~~~~~~~~~~~~~~~~~~~
+
+========================================  ====================================================  ======================
+case                                      outcome                                               bench
+========================================  ====================================================  ======================
+``reg_rst_n`` during a register           As in "Resets": the access is performed only if its   ``resets``, swept over
+transfer                                  access cycle came before the reset reached the core   every half cycle of a
+                                          side, and ``reg_ack`` is low. A request still high    write, with the write
+                                          after the reset is served again.                      repeated and read back
+``core_rst_n`` during a register          As above, and every register takes its reset value,   ``resets``, swept as
+transfer                                  so a write performed before the reset is lost.        above
+A request held high through a reset       The access can be performed twice. A BIP_COUNT read   not tested
+that cut it off                           can then clear the counter without returning it, and
+                                          an OH_CTRL write can withdraw its own request.
+A request in the first cycle after a      Served once the settle time has passed.               ``resets``
+reset ends
+``rx_rst_n<k>`` during traffic, in any    The slice's words stop at the reset. The FIFO read    ``resets``, four-state
+cycle of a FIFO transfer                  side stays empty until the write side's reset has     run, not swept cycle
+                                          crossed, so no stale word leaves it.                  by cycle
+``rx_rst_n<k>`` or ``core_rst_n`` while   ``rx_rst_n<k>`` clears the slice's acknowledge, and   not tested
+a snapshot is pending or taken            ``core_rst_n`` the request. Where they then differ,
+                                          BUSY reads 1 until the slice, in frame, takes a new
+                                          snapshot on its own within about 2 frames.
+DP_ENABLE cleared during traffic          Every ``cl_valid<j>`` is low by the time ``reg_ack``  ``service``, ``omfi``,
+                                          of the write rises, and the clients are squelched.    ``gmp``
+========================================  ====================================================  ======================
+
+Deskew and FIFO resources
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================  ====================================================  ======================
+case                                      outcome                                               bench
+========================================  ====================================================  ======================
+SRAM write and read of one address        Cannot occur. A word is read at least one cycle       ``skew`` (310 ns
+                                          after it is written, and a fill above 254 words       raises
+                                          stops reading before a write reaches the read         DESKEW_OVERFLOW)
+                                          address.
+Slice FIFO full                           Cannot occur while ``core_clk`` is faster than        not tested
+                                          ``rx_clk<k>``. A word that found it full would be
+                                          dropped, not overwritten, and the next frame start
+                                          check would start a new alignment.
+========================================  ====================================================  ======================
 
 Partition ``lagos_slice``
 -------------------------
@@ -364,9 +584,8 @@ The partition receives one slice, finds its frame, descrambles it, checks it
 and moves it into ``core_clk``. Its west edge carries the slice input, its
 clock and reset and its scan chain inputs and outputs, and its east edge
 ``core_clk``, ``scan_en`` and the ``sl_``, ``st_`` and ``cf_`` groups.
-``scan_en`` is on the east edge because it is shared with the top and the
-top's wiring reaches a partition only from the east, while the west edge lies
-on the die edge.
+``scan_en`` is on the east edge, where the top's single ``scan_en`` net
+reaches all four partitions.
 
 =====================  ===  ========  ==========================================
 port                   dir  clock     description
