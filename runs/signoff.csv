@@ -1,4 +1,20 @@
 name,figure,value
+lagos_dmx,bench_cycles,87038
+lagos_dmx,bench_latency_cycles,9
+lagos_dmx,bench_line_gbps,435.4
+lagos_dmx,cell_area_um2,5219.87
+lagos_dmx,core_area_um2,34480
+lagos_dmx,die_area_um2,35299.9
+lagos_dmx,excepted_endpoints,520
+lagos_dmx,exceptions,10
+lagos_dmx,hold_slack_ns,0.010532
+lagos_dmx,max_delays_ns,0.94
+lagos_dmx,period_ns,0.941
+lagos_dmx,power_mw,101.466
+lagos_dmx,setup_slack_ns,0.138054
+lagos_dmx,synth_cells,20001
+lagos_dmx,timed_endpoints,35186
+lagos_dmx,wire_length_um,220258
 lagos_slice,bench_cycles,87038
 lagos_slice,bench_latency_cycles,9
 lagos_slice,bench_line_gbps,435.4
