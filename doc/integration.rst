@@ -3,134 +3,335 @@ LAGOS-DMX integration notes
 
 LAGOS-DMX is delivered as one hard block, ``lagos_dmx``, which the framer
 places three times. Each copy contains four placed copies of the hardened
-partition ``lagos_slice`` and 16 SRAM macros. Its ports, registers and
-behaviour are given in "LAGOS-DMX interface", and its architecture, floorplan
-and the derivation of the figures below in "LAGOS-DMX specification".
+partition ``lagos_slice`` (``u_slice0`` to ``u_slice3``) and 16 two-port SRAM
+macros. What is seen at its ports and registers is given in "LAGOS-DMX
+interface", and the derivation of its sizes and budgets in "LAGOS-DMX
+specification". Figures measured on a layout name the run that gave them
+(see "Runs"): P7 for the partition and T10 for the top, the layouts of
+release 1.0.
 
-Clocks and latency
-------------------
+Outline
+-------
 
-The block has three kinds of clock, asynchronous to each other. Every crossing
-between them is synchronized inside the block, so the chip needs no phase or
-frequency relation between them.
+The block is a rectangle of 224.640 x 157.140 um (35,300 um2, aspect 1.43).
+The four partitions, each 115.398 x 35.640 um, form a column on the west
+side, slice 0 at the north. Their west edges lie at x = 3.024 um and their
+east edges at x = 118.422 um. Each stands on the M4 track grid, with its
+lower edge at y = 117.456, 78.816, 40.176 and 1.536 um for slices 0 to 3, so
+the partitions stand 3 um apart under a top-owned north channel of 4.044 um.
+The rest of the die is the top region. Each slice owns a band at its own
+latitude with its four SRAMs in one row. The crossbar and the demapper lie
+east of the SRAM rows at mid-height, the lane registers along the east edge
+and the register block under the north edge.
 
-================  ===================  =========  ======================  ===================================
-clock             pin                  period     insertion limit         planned insertion
-================  ===================  =========  ======================  ===================================
-``core_clk``      north edge, middle   0.941 ns   595 ps to any sink      400 ps at the balanced sinks,
-                                                                          300 ps at the lane registers
-``rx_clk<k>``     west edge, on        1.176 ns   350 ps from the         240 ps
-                  partition k's edge              partition pin
-``reg_clk``       north edge           8.0 ns     none                    reported with the views
-================  ===================  =========  ======================  ===================================
+West strip and pins
+-------------------
 
-In scan shift every clock pin runs at 100 MHz. The seven enable flops of the
-regional clock gates are clocked early on purpose, near the root. The trunk
-report, delivered with the views, gives the latency of each region (the
-seven gates, the ungated branch and the lane registers) at SS and FF, and the
-Liberty views carry the same latencies in their arcs.
+Between the die's west edge and the partition column runs a strip of
+3.024 um that belongs to the top. It holds the top's own buffer for every
+west port, placed opposite the partition pin that the port drives or is
+driven by, so that each port has a buffer and a short wire of its own.
+Every strip buffer is a ``BUFx4f_ASAP7_75t_R``, ``rx_clk<k>``'s included, so
+that the slice's data and clock see the same delay. Each partition has 149 west
+pins (``rx_clk``, ``rx_rst_n``, ``rx_data[127:0]``, ``rx_valid`` and nine
+scan inputs and outputs), which gives 596 buffered west ports.
 
-The raw resets (``core_rst_n``, ``reg_rst_n``, ``rx_rst_n<k>``) may be
-asserted and released at any time, because each is synchronized inside the
-block. Their minimum lengths are given in "LAGOS-DMX interface", section
-"Resets".
+===========  ====================================================  =====  ===================================
+edge         ports                                                 count  position
+===========  ====================================================  =====  ===================================
+west         slice k's ``rx_`` ports and ``scan_in``,               596    on M4, each at the height of the
+             ``scan_out`` of chains 9k to 9k+8                             partition pin that it serves
+north        ``core_clk``, ``core_rst_n``                           2      middle of the edge (x about
+                                                                           112.3 um) on M5, ``core_rst_n``
+                                                                           1 um east of ``core_clk``
+north        ``reg_*``, ``scan_en``, ``scan_in`` and ``scan_out``   114    east of the partition column
+             of chains 36 to 51
+east         ``cl_data<j>``, ``cl_valid<j>``, ``cl_id<j>``          532    whole edge
+===========  ====================================================  =====  ===================================
 
-Port budgets
-------------
+The LEF gives the exact layer and position of every pin.
 
-The block is closed to the budgets below at SS (0.63 V, 100 C) with 5% OCV,
-and for hold also at FF. An input budget is the latest arrival after the
-clock edge that the chip guarantees, and an output budget is the part of the
-cycle that the chip keeps for itself. The ports are timed with a
-``BUFx2_ASAP7_75t_R`` driver and a 4 fF load, and the minimum external delay
-is 0 on every port.
+Layers and the M7 reservation
+-----------------------------
 
-=================  =================================  ===============  ===================  ==========================
-interface          ports                              clock            external delay       counted from
-=================  =================================  ===============  ===================  ==========================
-slice input        ``rx_data<k>``, ``rx_valid<k>``    ``rx_clk<k>``    520 ps input         mean clock arrival at
-                                                                                            the input registers
-client lanes       ``cl_data<j>``, ``cl_valid<j>``,   ``core_clk``     470 ps output        the ``core_clk`` pin
-                   ``cl_id<j>``
-register port      ``reg_*``                          ``reg_clk``      4.0 ns each way      mean clock arrival at
-                                                                                            the port registers
-scan, in shift     ``scan_in``, ``scan_out``,         each chain's     40% of 10 ns each    mean clock arrival at
-                   ``scan_en``                        clock            way                  the chain ends
-=================  =================================  ===============  ===================  ==========================
+======  ==========  ============================================================
+layer   direction   use by the block
+======  ==========  ============================================================
+M1      vertical    cell pins and power rails
+M2      horizontal  signals and power rails
+M3      vertical    signals, the crossbar's input buses
+M4      horizontal  signals, pins, SRAM pins and SRAM supply stripes
+M5      vertical    signals, power straps (5.4 um pitch, and 2.16 um over the
+                    SRAMs)
+M6      horizontal  signals, power straps (5.4 um pitch), the clock trunk in the
+                    north channel, the partitions' supply pins
+M7      vertical    top signals and the clock trunk, power straps, only between
+                    the reserved stripes
+M8      horizontal  power only, 1.6 um straps on a 10 um pitch for each net
+M9      vertical    power only, 1.6 um straps on a 10 um pitch for each net,
+                    which are the supply pins
+======  ==========  ============================================================
 
-The lanes are counted from the ``core_clk`` pin, so that the chip can take
-them with registers clocked at the time of the block's clock pin. They are
-valid 443 ps after the pin's edge and do not change before about 300 ps after
-it. This count holds once the clock tree is built. Until then the figures rest
-on ideal clocks.
+The partitions route on M1 to M6. The top routes signals on M2 to M7.
 
-Pins
-----
+A third of the M7 tracks belongs to chip wiring that crosses the block from
+north to south. The reserved tracks form stripes of 1.92 um (30 tracks of
+0.064 um) on a 5.76 um pitch (90 tracks), each across the full height of
+the die. The stripes are placed so that one of them ends exactly on the
+partitions' east edge, which leaves the 3.84 um corridor beside the column
+(x = 118.422 to 122.262 um) free for the clock trunk. The first stripe
+therefore starts at x = 1.302 um, and stripe n covers
 
-Slice k's input ports and its nine scan chains are on the west edge, at
-partition k's latitude, slice 0 at the north. The client lanes are on the east
-edge. The register port, ``core_clk`` and ``core_rst_n`` (in the middle of the
-edge), ``scan_en`` and the top's scan chains are on the north edge, with the
-register port east of partition 0. The LEF gives each pin's layer and
-position.
+    x = 1.302 + 5.76 n to 3.222 + 5.76 n um, for n = 0 to 38.
+
+These 39 stripes cover 74.9 um of the 224.640 um width (33.3%). The block
+has no shape of its own in them, neither wire nor power, and its LEF leaves
+them free of obstruction. The block's own M7 wiring (the trunk, long north
+and south nets, and its M7 power straps in every other corridor) lies in
+the corridors between the stripes. M8 and M9 carry no signals, so no chip
+signal can cross the block on them.
 
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. The block's supply pins are the
-straps of its M9 layer, which with M8 forms a power mesh over the whole die.
-M8 and M9 carry no signals, so chip wiring does not cross the block on them.
-The chip's grid connects to the M9 straps.
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M9
+straps, which with the M8 straps form a mesh over the whole die. The mesh
+reaches each partition's M6 supply pins through via stacks in the free M7
+corridors.
 
-Static IR drop inside the block is within 3% of 0.63 V on each rail at SS,
-counted from the M9 pins. The chip's own drop up to those pins is outside that
-figure. Each of the 16 SRAMs draws about 5.7 mW (9.1 mA) in the sign-off
-power, an estimate from a typical-only view. The signed-off power of each
-level, by instance, is delivered with the views.
+Static IR drop is limited to 3% of 0.63 V (18.9 mV) on each rail at SS,
+counted from the M9 pins. The two levels share it: 2.0% (12.6 mV) at the
+top, from the M9 pins to the partitions' pins and the top's own cells, and
+1.0% (6.3 mV) in a partition. The block thus takes the whole 3% itself, and
+the chip's grid must deliver the rail at the M9 pins with its own drop
+budgeted outside these 3%.
+
+===================================  =============================  ===========
+figure at SS                         value                          run
+===================================  =============================  ===========
+IR drop, top                         1.15% (7.2 mV), worst rail     sign-off T10
+IR drop, partition                   0.50% (3.1 mV), worst rail     sign-off P7
+power, top without partitions        101.5 mW at TT                 sign-off T10
+power, each partition                7.01 mW at TT                  sign-off P7
+power, each SRAM                     5.41 mW at least               sign-off T10
+===================================  =============================  ===========
+
+The SRAM figures rest on the kit's typical-only SRAM view and are estimates,
+as are the block totals that contain them. The power of each level by
+instance is delivered with the views.
+
+Clocks
+------
+
+The clocks are asynchronous to each other, and every crossing between them
+is synchronized inside the block. The chip needs no phase or frequency
+relation between them, with one exception: ``core_clk`` must run faster
+than every ``rx_clk<k>``, because each slice's clock-crossing FIFO is read
+at most once a ``core_clk`` cycle. The block is closed at the frequencies
+below.
+
+==============  =====================  ========  ================================  ==========================
+clock           pin                    period    insertion limit                   measured
+==============  =====================  ========  ================================  ==========================
+``core_clk``    north edge, middle     0.941 ns  595 ps to any sink                354 ps largest at SS (T10
+                                                                                   and P7, flat timing)
+``rx_clk<k>``   west edge, slice k     1.176 ns  350 ps from the partition pin     261 ps at SS (T10 and P7,
+                                                                                   flat timing)
+``reg_clk``     north edge             8.0 ns    none                              109 ps mean at the port
+                                                                                   registers (sign-off T10)
+==============  =====================  ========  ================================  ==========================
+
+``core_clk`` runs on a hand-placed trunk from its pin to a hub at mid-height
+east of the partition column, where the seven regional clock gates stand
+together, one for each slice partition and one each for the deskew, the
+crossbar and the demapper. Their outputs arrived within 14.6 ps of each
+other at SS (the project's gate-spread check on T10, limit 25 ps). Every
+``core_clk`` sink of both levels, SRAM clock pins and lane registers
+included, is balanced to one arrival: 309 to 354 ps at SS over both levels
+(45 ps of skew) and 174 to 214 ps at FF (40 ps), in the flat timing of T10
+and P7. The only sinks clocked early on purpose are the seven flops that
+hold the gate enables. Their input and output paths are timed by the
+project's flat timing of both levels, with at least 20.6 ps of hold and
+166.8 ps of setup.
+
+The port budgets count from the block's mean clock arrival at its
+registers, not from its clock pin (see "Port budgets"). The chip must
+therefore balance the clocks of its own registers on these paths to the
+block's insertion:
+
+* the registers that capture ``cl_*`` take ``core_clk`` balanced to the
+  block's ``core_clk`` sinks, a mean of 298 ps after the block's
+  ``core_clk`` pin at SS (174 ps at FF) over the top's registers,
+* the registers that launch ``reg_req``, ``reg_we``, ``reg_addr`` and
+  ``reg_wdata`` and capture ``reg_ack`` and ``reg_rdata`` take ``reg_clk``
+  balanced to the block's ``reg_clk`` sinks, a mean of 109 ps after its
+  pin at SS (61 ps at FF).
+
+The slice inputs have no top register on their clock, so they count from the
+``rx_clk<k>`` pin itself, and the chip launches them against the clock that
+it sends to that pin. The trunk report delivered with the views gives the
+arrival at each gate output, each region's latency and skew, the enable
+flops and the largest insertion at SS and FF. The Liberty views carry the
+same latencies in their arcs, so a chip timed on them needs no further
+adjustment.
+
+The lane registers are balanced with the other sinks. In T10 the block's
+port registers stand within 22 ps of the mean arrival at SS (the sign-off's
+port-register figure).
+
+Port budgets
+------------
+
+The block is closed to these budgets at SS (0.63 V, 100 C) with 5% OCV, and
+for hold also at FF. An input's budget is the latest arrival, after the
+reference edge, that the chip guarantees. An output's budget is the part of
+the cycle that the chip keeps for itself. Every port is timed with a
+``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
+
+=================================  ===========  ====================  ========================================
+ports                              clock        external delay        reference edge
+=================================  ===========  ====================  ========================================
+``rx_data<k>``, ``rx_valid<k>``    rx_clk<k>    520 ps input          the ``rx_clk<k>`` pin
+``cl_data<j>``, ``cl_valid<j>``,   core_clk     470 ps output         mean ``core_clk`` arrival at the block's
+``cl_id<j>``                                                          registers
+``reg_req``, ``reg_we``,           reg_clk      4.0 ns input          mean ``reg_clk`` arrival at the port
+``reg_addr``, ``reg_wdata``                                           registers
+``reg_ack``, ``reg_rdata``         reg_clk      4.0 ns output         as above
+``scan_in``, ``scan_out``          the chain's  40% of the period     the ``rx_clk<k>`` pin for chains on
+                                   clock        each way              ``rx_clk<k>``, else the mean arrival
+``core_rst_n``, ``reg_rst_n``,     none         asynchronous
+``rx_rst_n<k>``
+=================================  ===========  ====================  ========================================
+
+The minimum external delay is 0 on every port. An input must therefore not
+change before its reference edge, and an output changes no earlier than its
+reference edge, so the chip's capturing register may need no hold time
+beyond that edge. The scan budgets are 470 ps on ``rx_clk<k>``, 376 ps on
+``core_clk`` and 3.2 ns on ``reg_clk`` in the ``func`` mode, and 4.0 ns on
+every clock in ``shift``.
+
+Inside the block, the slice inputs leave 621 ps to the partition's input
+register after the setup uncertainty, through the strip buffers of data and
+clock. The lanes leave 443 ps, less the lane registers' offset from the mean
+arrival, from the lane register's clock to the pin. The sign-off's port
+register check bounds that offset; in T10 the port registers stand within
+22 ps of the mean arrival at SS.
+
+Resets
+------
+
+The raw resets are active low and may be asserted and released at any time
+without relation to any clock. Each goes only to two-flop reset
+synchronizers, one in each clock domain that it clears, and every flop
+behind it is reset synchronously. A reset shorter than its minimum length
+may be missed by a slow clock's synchronizer, so the chip must hold each
+reset for at least:
+
+==================  ========  ================================================
+reset               minimum   clears
+==================  ========  ================================================
+``rx_rst_n<k>``     40 ns     slice k's receive side, its FIFO and its part of
+                              the alignment
+``core_rst_n``      80 ns     every ``core_clk`` register of both levels, with
+                              the register port's handshake
+``reg_rst_n``       40 ns     the register port on ``reg_clk`` and its
+                              handshake on the core side
+==================  ========  ================================================
+
+The derivation of each length, and what each port does during and after a
+reset, are given in "LAGOS-DMX interface", section "Resets".
 
 Scan
 ----
 
-The 52 chains and their ports are listed in "LAGOS-DMX interface", section
-"Scan". No chain is longer than 512 flops, and none mixes clocks. In shift
-``scan_en`` is 1, all clock pins run at 100 MHz and all clock gates are held
-open through their test enables. In functional operation ``scan_en`` must be 0.
-The resets are synchronous, so they do not disturb a shift. The chain lengths
-and the flop order of each chain are delivered with the netlist.
+The block is full scan at both levels. Each chain has one clock, and no
+chain is longer than 512 flops. There are 52 chains at the block's ports:
 
-M7 reservation
---------------
+============  ==============  =============  ===========  ==================================
+chains        clock           ports on       flops        note
+============  ==============  =============  ===========  ==================================
+9k to 9k+7    ``rx_clk<k>``   west edge,     457 (453 in  inside partition k
+                              slice k        9k+7)
+9k+8          ``core_clk``    west edge,     201          inside partition k
+                              slice k
+36 to 49      ``core_clk``    north edge     467          top
+50            ``core_clk``    north edge     456          top
+51            ``reg_clk``     north edge     75           top
+============  ==============  =============  ===========  ==================================
 
-A third of the M7 tracks belongs to chip wiring that crosses the block from
-north to south. The reserved tracks form stripes of 2.048 um (32 tracks of
-0.064 um) on a 6.144 um pitch (96 tracks), the first starting at the block's
-west edge, each across the block's full height. On a 218 um wide block these
-are 36 stripes. The block has no shape of its own in them, and its LEF leaves
-them free of obstruction. The block's own M7 wiring (the clock trunk, long
-north and south nets and power vias) lies between the stripes.
+The lengths are those of runs P7 and T10, in which every chain but 50 gave
+its input back inverted. The netlist holds the order of the flops in each chain.
+
+In the ``shift`` mode ``scan_en`` is 1, every clock pin runs at 100 MHz and
+every clock gate is held open through its test enable, which is tied to
+``scan_en``. The state of the resets does not disturb a shift, because each
+flop's synchronous reset acts only on its functional input. In functional
+operation ``scan_en`` must be 0. The project's scan shift check moved a
+pattern through all 52 chains of T10 and the 9 of P7 at 100 MHz with every
+reset held.
+
+Service modes
+-------------
+
+Software selects the slices in service with the SERVICE field and the
+datapath with DP_ENABLE (see "LAGOS-DMX interface", section "Register
+map"). A slice out of service is held in reset on both its clocks, its
+inputs are ignored, and its gates close:
+
+===========  ================  ===============  ============================================
+SERVICE      service           slices in use    gates closed
+===========  ================  ===============  ============================================
+0            OTUC4             0 to 3           none
+1            OTUC3             0 to 2           ``u_gate_slice3`` and partition 3's
+                                                ``rx_clk`` root gate
+2 or 3       OTUC2             0 and 1          ``u_gate_slice2``, ``u_gate_slice3`` and
+                                                the ``rx_clk`` root gates of partitions 2
+                                                and 3
+===========  ================  ===============  ============================================
+
+A slice's gates stay open for 16 cycles of their clock after it leaves
+service, so that its reset is applied with the clock running, and open again
+before its reset is released when it returns. Clearing DP_ENABLE closes
+``u_gate_deskew``, ``u_gate_crossbar`` and ``u_gate_demapper`` about 33
+``core_clk`` cycles after the write, once the datapath has drained and been
+reset.
+The register block and the synchronizers stay on the ungated branch in
+every mode.
+
+The block was verified with every clock running. From the RTL, the
+``rx_clk<k>`` of a slice out of service may stop once the slice has been out
+of service for 50 ns, and may start again at any time. The slice's FIFO read
+side stays in reset until the clock runs and the slice's reset has been
+released, so the slice returns to service only then. This case was not
+simulated.
 
 Hand-off views
 --------------
 
-The Makefile builds these views for both levels from a clean checkout. The top
-is the level that the chip places. The partition's views are delivered for
-reference and for flat timing.
+``make handoff`` builds the views of both levels from the final databases
+into ``build/handoff/lagos_dmx`` and ``build/handoff/lagos_slice``, with a
+manifest of the files and their checksums. It fails when a view is missing
+or empty. The top is the level that the chip places. The partition's views
+are delivered for reference and for flat timing.
 
 ==================  =======================================================================
 view                content
 ==================  =======================================================================
-GDS                 the routed layout, with the partitions merged into the top. The kit has
-                    no layout for ``fakeregfile_128x64``, so the SRAMs are empty cells of
-                    that name.
-LEF                 the abstract, with pins, the reserved M7 stripes left free, and
-                    obstructions elsewhere
-Liberty             a timing view at SS and at FF, each written at one corner from the
-                    constraints without the driving cells
-netlist             the routed Verilog netlist, scan chains stitched
+GDS                 the routed layout. The top's GDS has its partitions merged in. The kit
+                    has no layout for ``fakeregfile_128x64``, so the SRAMs are empty cells
+                    of that name.
+LEF                 the abstract, with pins, obstructions where the level has shapes, the M7
+                    stripes left free, and the M9 supply pins of the top
+Liberty             timing views at SS, TT and FF, each written in a session of its own
+                    from the level's constraints without driving cells
+netlist             the final Verilog netlist, with the scan chains stitched
 SPEF                the extracted parasitics of each corner
-SDC                 the constraints of the ``func`` and ``shift`` modes
-trunk report        the latency of each clock region at SS and FF
+SDC                 the constraints of the ``func`` and ``shift`` modes as signed off
+trunk report        the top's clock trunk at SS and FF: gate outputs and their spread,
+                    the latency and skew of each region, the enable flops and the
+                    largest insertion
 ==================  =======================================================================
 
-Figures that rest on the SRAM's typical-only view or on a partition abstract
-are marked as estimates wherever they are reported.
+Timing in the views that rests on the SRAM's typical-only model, and the
+partition's figures in the top's views, which rest on its abstract, are
+estimates.
