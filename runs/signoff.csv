@@ -10,7 +10,7 @@ lagos_dmx,exceptions,10
 lagos_dmx,hold_slack_ns,0.010532
 lagos_dmx,max_delays_ns,0.94
 lagos_dmx,period_ns,0.941
-lagos_dmx,power_mw,101.466
+lagos_dmx,power_mw,129.516
 lagos_dmx,setup_slack_ns,0.138054
 lagos_dmx,synth_cells,20001
 lagos_dmx,timed_endpoints,35186
