@@ -320,7 +320,7 @@ north channel over the column (4.044 um after the snap) belongs to the top and
 holds the clock entry. No plain channel is wider than 12 um. The starting
 utilization of the top, counted as above at the floorplan, is 50.3%, and that
 of the partition 52.0% (the project's floorplan check on the layouts that this
-document's closure runs built, see runs/index.rst).
+document's closure runs built, see "Runs").
 
 West strip
 ~~~~~~~~~~
@@ -472,7 +472,7 @@ Every port budget counts from the mean arrival of its clock at the port
 registers, as the sign-off command does. The specification allows 595 ps of
 ``core_clk`` insertion, which a lane budget counted from the pin could never
 meet, so the chip's capture clock for the lanes is taken to arrive balanced
-with the block's, as doc/integration.rst tells the chip team. The budget left
+with the block's, as "LAGOS-DMX integration notes", section "Clocks", tells the chip team. The budget left
 from T9's own clock is 443 ps less T9's offset from the mean, which the
 sign-off's port-register check bounds. Until the clock tree is built the
 clocks are ideal and the counts from the pin and from the mean agree.
@@ -481,7 +481,7 @@ The partition's ``core_clk`` scan inputs (``scan_in[8]`` of each partition)
 have no clock buffer in the west strip to offset their data buffer. Their
 budget therefore counts from the partition's ``core_clk`` pin, plus the top's
 offset from that pin to the mean arrival and the strip buffer's delay at each
-corner (see doc/budgets.rst).
+corner (see "Port budgets").
 
 Each clock crossing is bounded by ``set_max_delay -ignore_clock_latency`` of
 at most 0.94 ns (one ``core_clk`` period) with ``set_false_path -hold``, and

@@ -24,6 +24,7 @@ P4     79472ec   routed     +82 / 0 (func),    +82 / 0 (func)   +8.0      0     
                             (shift)          
 P4s    6a1a562   routed     +89.3 / 0          +89.3 / 0        +10.6     0         0    115.4 x 35.6
 P5     803db00   routed     +85.4 / 0          +85.4 / 0        +11.5     0         0    115.4 x 35.6
+P7     2f41ad6   routed     +81.3 / 0          met              +11.2     12 (*)    0    115.4 x 35.6
 =====  ========  =========  =================  ===============  ========  ========  ===  ============
 
 Top ``lagos_dmx``
@@ -44,10 +45,17 @@ T6     79472ec   routed     +54 / 0          met               -151        0    
 T7     2baf8af   routed     +101 / 0         met               -20         0         0              221.6 x 157.1
                                                                (4
                                                                endpoints)
+T8     37bd1ad   routed     met              met               +1.0 (FF)   n/r       n/r            224.6 x 157.1
+T9     37bd1ad   routed     +91.6 / 0        met               +9.9        n/r       n/r            224.6 x 157.1
+T10    35dd208   routed     +138.1 / 0       met               +10.5       38 (*)    0              224.6 x 157.1
 =====  ========  =========  ===============  ================  ==========  ========  =============  =============
 
 n/r: not run. Overflow is that of global routing; DRC is the router's count
-after detailed routing.
+after detailed routing. (*) the router's final global-route count of tracks
+over capacity, with no gcell edge short of tracks; detailed routing left no
+violation. P7's figures are those of its whole sign-off run, which was made
+again for the release (see "Release 1.0"). T8 and T9 were judged with the
+sign-off's timing checks alone; T8's setup and overflow were not read.
 
 Records
 -------
@@ -62,6 +70,10 @@ T5                 "R1: cell counts and the number of clients"
 P4, P4s, P5        "P4 and P5: the partition routed and signed off as a whole"
 T6                 "T6: the top routed, and its first whole sign-off"
 T7                 "T7: the top rebuilt on the signed-off partition"
+P7, T8, T9         "P7, T8 and T9: west strip, scan-input budgets and the balanced lane
+                   clock"
+T10                "T10: the top's whole sign-off run, and the own checks on it"
+release 1.0        "Release 1.0"
 =================  ==================================================================
 
 Cell counts
