@@ -91,4 +91,36 @@ Top ``lagos_dmx``, second release run
 
 ``signoff run signoff/lagos_dmx.toml -j 8 --release`` in the release
 checkout at commit 1be9796, started after the power figure was recorded
-again. Its verdict is entered here when it ends.
+again::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  grid         7 of 7 items passed, 68 s
+  PASS  slack        36 of 36 items passed, 184 s
+  PASS  crossings    9 of 9 items passed, 321 s
+  PASS  lvs          7 of 7 items passed, 506 s
+  PASS  clocks       16 of 16 items passed, 762 s
+  PASS  power        8 of 8 items passed, 1000 s
+  PASS  ir           2 of 2 items passed, 2040 s
+  PASS  gatesim      20 of 20 items passed, 2557 s
+  PASS  drc          3 of 3 items passed, 2779 s
+  PASS  mutants      2 of 2 items passed, 3067 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: bench_latency_cycles=9 bench_line_gbps=435.4 bench_cycles=87038 synth_cells=20001
+    die_area_um2=35300 core_area_um2=34480 cell_area_um2=5219.9 wire_length_um=2.2026e+05
+    power_mw=129.52 period_ns=0.941 setup_slack_ns=0.1380 ...
+  SIGNOFF PASS lagos_dmx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of the first release run.
+
+Verdict
+-------
+
+Both levels are signed off under the release bars: ``lagos_slice`` by its
+release run at commit 0808367 and ``lagos_dmx`` by its second release run
+at commit 1be9796, in one clean checkout with the layouts that it built.
+Between the two commits only the Makefile's include order, the hand-off
+views' script, runs/signoff.csv (the top's power figure) and documents
+changed. The release commit is 1be9796. The own checks passed on the
+release runs, and ``make own-checks`` was run again on the second top run.
