@@ -320,3 +320,4 @@ signoff: $(BUILD)/lagos_slice/6_final.gds $(BUILD)/lagos_slice/6_final.def $(SLI
 
 # after the top's variables, which its rules name
 include handoff.mk
+include eco.mk

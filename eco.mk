@@ -1,0 +1,61 @@
+# ECO 1, JC rejection per client, on release 1.0's routed top (release 1.1).
+#
+# Release 1.0's RTL, bench and scripts stay as they are. The ECO's RTL and bench are copies under
+# $(ECO1), patched by eco/eco1/rtl.patch and eco/eco1/tb.patch; the patched RTL is synthesized for the
+# equivalence check, and eco/eco1/eco.tcl edits release 1.0's final top at gate level. The stock flow's
+# finishing steps then write the final database, netlist and merged GDS, as for release 1.0.
+
+ECO1 = $(BUILD)/eco1
+ECO1_SOURCE = eco/eco1
+ECO1_RTL = $(addprefix $(ECO1)/,$(lagos_dmx_RTL))
+ECO1_TB_FILES = $(sort $(wildcard tb/*.sv tb/*.f tb/scan/*.sv))
+ECO1_RESULTS = $(BUILD)/lagos_dmx/orfs/results/asap7/lagos_dmx/eco1
+
+.PHONY: eco1-sources eco1-synth eco1-route eco1-final eco1-timing
+eco1-sources: $(ECO1)/sources.done
+eco1-synth: $(ECO1)/synth/lagos_dmx.v
+eco1-route: $(ECO1)/5_route.odb
+eco1-final: $(ECO1)/6_final.def $(ECO1)/6_final.gds
+
+# the patched copies of the RTL and the bench
+$(ECO1)/sources.key: FORCE
+	$(call write_key,$(lagos_dmx_RTL) $(ECO1_TB_FILES) $(wildcard $(ECO1_SOURCE)/*.patch))
+
+$(ECO1)/sources.done: $(ECO1)/sources.key
+	rm -rf $(ECO1)/rtl $(ECO1)/tb
+	mkdir -p $(ECO1)/rtl $(ECO1)/tb/scan
+	cp $(lagos_dmx_RTL) $(ECO1)/rtl/
+	cp $(filter-out tb/scan/%,$(ECO1_TB_FILES)) $(ECO1)/tb/
+	cp $(filter tb/scan/%,$(ECO1_TB_FILES)) $(ECO1)/tb/scan/
+	patch -s -p1 -d $(ECO1) < $(ECO1_SOURCE)/rtl.patch
+	if [ -s $(ECO1_SOURCE)/tb.patch ]; then patch -s -p1 -d $(ECO1) < $(ECO1_SOURCE)/tb.patch; fi
+	touch $@
+
+$(ECO1_RTL): $(ECO1)/sources.done
+
+# synthesis of the patched RTL, as the top's: the reference of the equivalence check
+$(ECO1)/synth.key: FORCE $(ECO1)/sources.done $(lagos_dmx_SYNTH_INPUTS)
+	$(call write_key,$(ECO1_RTL) $(lagos_dmx_SDC) tools/synth.tcl tools/tools.mk $(lagos_dmx_SYNTH_INPUTS),$(THREADS) $(LEAK_PRICE) $(lagos_dmx_SYNTH_OPTIONS))
+
+$(ECO1)/synth/lagos_dmx.v: $(ECO1)/synth.key
+	@mkdir -p $(@D)
+	LAGOS_MODE=func $(SYNTH) -top lagos_dmx -out $(@D) -sdc $(lagos_dmx_SDC) $(lagos_dmx_SYNTH_OPTIONS) $(ECO1_RTL) > $(@D)/synth.log 2>&1
+
+# the gate-level change on release 1.0's final top: new cells, placement of only those, incremental
+# routing of the touched nets, fill
+$(ECO1)/eco.key: FORCE $(TOP)/6_final.odb $(ECO1_SOURCE)/eco.tcl
+	$(call write_key,$(TOP)/final.key $(ECO1_SOURCE)/eco.tcl flow/lagos_dmx/config.mk,$(THREADS))
+
+$(ECO1)/5_route.odb: $(ECO1)/eco.key
+	@mkdir -p $(@D)
+	START_DB=$(TOP)/6_final.odb OUT_DB=$@.new REPORT=$(ECO1)/eco_report.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT) $(ECO1_SOURCE)/eco.tcl > $(ECO1)/eco.log 2>&1 || { tail -n 30 $(ECO1)/eco.log; exit 1; }
+	mv $@.new $@
+	cp $(TOP)/5_route.sdc $(ECO1)/5_route.sdc
+
+# final database, netlist and the GDS merged with the partition's, by the stock flow's finishing steps
+$(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/6_final.v $(ECO1)/6_final.gds &: $(ECO1)/5_route.odb $(BUILD)/lagos_slice/6_final.gds
+	@mkdir -p $(ECO1_RESULTS)
+	cp $(ECO1)/5_route.odb $(ECO1)/5_route.sdc $(ECO1_RESULTS)/
+	$(top_orfs) FLOW_VARIANT=eco1 do-finish do-gds
+	cp $(addprefix $(ECO1_RESULTS)/6_final.,odb def v sdc gds) $(ECO1)/
