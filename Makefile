@@ -309,14 +309,17 @@ $(TOP_VIEWS)/lagos_dmx_%.sdc: $(TOP)/6_final.odb $(SCRIPTS)/mode_sdc.tcl $(lagos
 	LAGOS_MODE=$* DATABASE=$< CONSTRAINTS=$(lagos_dmx_SDC) SDC_OUT=$@ LIBERTY="$(slow_LIBS) $(SLICE_ABSTRACT)/lagos_slice_slow.lib" \
 	  $(LAYOUT) $(SCRIPTS)/mode_sdc.tcl > $(@D)/sdc_$*.log 2>&1
 
-# every level to GDS, then the sign-off of the partition and of the top, one after the other; SIGNOFF_ARGS
-# adds options to both runs, such as --release
+# every level to GDS and the ECO's top, then the sign-off of the partition, of release 1.0's top and of
+# the top after ECO 1, one after the other, and the own checks on the changed top with the partition;
+# SIGNOFF_ARGS adds options to every run, such as --release
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: $(BUILD)/lagos_slice/6_final.gds $(BUILD)/lagos_slice/6_final.def $(SLICE_VIEWS) $(TOP)/6_final.gds $(TOP)/6_final.def
+signoff: $(BUILD)/lagos_slice/6_final.gds $(BUILD)/lagos_slice/6_final.def $(SLICE_VIEWS) $(TOP)/6_final.gds $(TOP)/6_final.def \
+  $(BUILD)/eco1/sources.done $(BUILD)/eco1/synth/lagos_dmx.v $(BUILD)/eco1/6_final.gds $(BUILD)/eco1/6_final.def
 	signoff run signoff/lagos_slice.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	signoff run signoff/lagos_dmx.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory own-checks
+	signoff run signoff/lagos_dmx_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory own-checks OWN_TOP=lagos_dmx_eco1
 
 # after the top's variables, which its rules name
 include handoff.mk

@@ -11,7 +11,7 @@ ECO1_RTL = $(addprefix $(ECO1)/,$(lagos_dmx_RTL))
 ECO1_TB_FILES = $(sort $(wildcard tb/*.sv tb/*.f tb/scan/*.sv))
 ECO1_RESULTS = $(BUILD)/lagos_dmx/orfs/results/asap7/lagos_dmx/eco1
 
-.PHONY: eco1-sources eco1-synth eco1-route eco1-final eco1-timing
+.PHONY: eco1-sources eco1-synth eco1-route eco1-final eco1-paths
 eco1-sources: $(ECO1)/sources.done
 eco1-synth: $(ECO1)/synth/lagos_dmx.v
 eco1-route: $(ECO1)/5_route.odb
@@ -32,6 +32,10 @@ $(ECO1)/sources.done: $(ECO1)/sources.key
 	touch $@
 
 $(ECO1_RTL): $(ECO1)/sources.done
+
+# the four-state reset run's file list on the patched copies
+$(ECO1)/x_after_reset.f: tb/x_after_reset.f $(ECO1)/sources.done
+	sed -e 's#^rtl/#$(ECO1)/rtl/#' -e 's#^tb/#$(ECO1)/tb/#' $< > $@
 
 # synthesis of the patched RTL, as the top's: the reference of the equivalence check
 $(ECO1)/synth.key: FORCE $(ECO1)/sources.done $(lagos_dmx_SYNTH_INPUTS)
@@ -59,3 +63,17 @@ $(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/6_final.v $(ECO1)/6_final.gds &:
 	cp $(ECO1)/5_route.odb $(ECO1)/5_route.sdc $(ECO1_RESULTS)/
 	$(top_orfs) FLOW_VARIANT=eco1 do-finish do-gds
 	cp $(addprefix $(ECO1_RESULTS)/6_final.,odb def v sdc gds) $(ECO1)/
+
+# slack of the new paths at SS and FF in both modes, from the ECO's sign-off run
+ECO1_SIGNOFF = $(BUILD)/signoff/lagos_dmx_eco1
+ECO1_PATHS_RUN ?= $(ECO1_SIGNOFF)
+eco1_paths = NETLIST=$(ECO1_PATHS_RUN)/layout/final.v PARASITICS=$(ECO1_PATHS_RUN)/parasitics/$(2).spef MODE=$(3) \
+  CORNER_NAME=$(2) CONSTRAINTS=$(lagos_dmx_SDC) LIBERTY="$($(1)_LIBS) $(SLICE_ABSTRACT)/lagos_slice_$(1).lib" \
+  $(LAYOUT) $(ECO1_SOURCE)/paths.tcl
+
+eco1-paths:
+	@mkdir -p $(ECO1)
+	@{ $(call eco1_paths,slow,SS,func) && $(call eco1_paths,fast,FF,func) && \
+	  $(call eco1_paths,slow,SS,shift) && $(call eco1_paths,fast,FF,shift); } > $(ECO1)/paths.log 2>&1 \
+	  || { tail -n 20 $(ECO1)/paths.log; exit 1; }
+	@grep -A16 '^new paths' $(ECO1)/paths.log | grep -v '^\[' 

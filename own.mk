@@ -1,4 +1,6 @@
-OWN = $(BUILD)/own
+# the top that the checks read: lagos_dmx as released, or lagos_dmx_eco1, the top after ECO 1
+OWN_TOP ?= lagos_dmx
+OWN = $(BUILD)/own$(if $(filter-out lagos_dmx,$(OWN_TOP)),_$(OWN_TOP))
 SCAN_SIM = tools/scan_sim.sh
 # final: the sign-off runs' netlists and parasitics; placed: written here from the placed databases
 OWN_STAGE ?= final
@@ -15,7 +17,7 @@ OWN_INPUTS = $(OWN)/placed/lagos_slice.v $(OWN)/placed/lagos_dmx.v
 else ifeq ($(OWN_STAGE),final)
 own_netlist = $(BUILD)/signoff/$(1)/layout/final.v
 own_parasitics = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
-own_def = $(BUILD)/$(1)/6_final.def
+own_def = $(if $(filter lagos_dmx_eco1,$(1)),$(BUILD)/eco1,$(BUILD)/$(1))/6_final.def
 OWN_INPUTS =
 else
 $(error OWN_STAGE is final or placed, not $(OWN_STAGE))
@@ -52,8 +54,8 @@ $(OWN)/placed/%.v: FORCE
 	  $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1
 
 flat_inputs = STAGE=$(OWN_STAGE) CONSTRAINTS=$(lagos_dmx_SDC) PARTITION_CONSTRAINTS=$(lagos_slice_SDC) \
-  TOP_NETLIST=$(call own_netlist,lagos_dmx) SLICE_NETLIST=$(call own_netlist,lagos_slice) \
-  TOP_PARASITICS=$(call own_parasitics,lagos_dmx,$(1)) SLICE_PARASITICS=$(call own_parasitics,lagos_slice,$(1))
+  TOP_NETLIST=$(call own_netlist,$(OWN_TOP)) SLICE_NETLIST=$(call own_netlist,lagos_slice) \
+  TOP_PARASITICS=$(call own_parasitics,$(OWN_TOP),$(1)) SLICE_PARASITICS=$(call own_parasitics,lagos_slice,$(1))
 
 # flat timing across the levels, each corner in a session of its own
 own-flat-timing: own-flat-timing-slow own-flat-timing-fast
@@ -72,19 +74,19 @@ own-gate-spread: own-inputs
 
 own-gated-share: own-inputs
 	$(call own_run,gated_share,python3 scripts/gated_share.py --stage $(OWN_STAGE) \
-	  $(call own_netlist,lagos_dmx) $(call own_netlist,lagos_slice))
+	  $(call own_netlist,$(OWN_TOP)) $(call own_netlist,lagos_slice))
 
 own-slvt-share: own-inputs
 	$(call own_run,slvt_share,python3 scripts/slvt_share.py --stage $(OWN_STAGE) \
-	  $(call own_netlist,lagos_dmx) $(call own_netlist,lagos_slice))
+	  $(call own_netlist,$(OWN_TOP)) $(call own_netlist,lagos_slice))
 
 # from the sign-off runs alone, whatever the stage
 own-sram-power:
-	$(call own_run,sram_power,python3 scripts/sram_power.py $(BUILD)/signoff/lagos_dmx/power/instances.tsv \
-	  --top-report $(BUILD)/signoff/lagos_dmx/report.json --slice-report $(BUILD)/signoff/lagos_slice/report.json)
+	$(call own_run,sram_power,python3 scripts/sram_power.py $(BUILD)/signoff/$(OWN_TOP)/power/instances.tsv \
+	  --top-report $(BUILD)/signoff/$(OWN_TOP)/report.json --slice-report $(BUILD)/signoff/lagos_slice/report.json)
 
 own-channels:
-	$(call own_run,channels,python3 scripts/channel_width.py --stage $(OWN_STAGE) $(call own_def,lagos_dmx) \
+	$(call own_run,channels,python3 scripts/channel_width.py --stage $(OWN_STAGE) $(call own_def,$(OWN_TOP)) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF)))
 
 # each level's floorplan as built, for the starting utilization, the partitions' places and the M7 stripes. It is
@@ -96,7 +98,7 @@ $(OWN)/floorplan/%.def: FORCE
 
 own-floorplan: $(OWN)/floorplan/lagos_slice.def $(OWN)/floorplan/lagos_dmx.def
 	$(call own_run,floorplan,python3 scripts/check_floorplan.py $(call own_def,lagos_slice) --config flow/lagos_slice/config.mk \
-	  --start $(OWN)/floorplan/lagos_slice.def && python3 scripts/check_floorplan.py $(call own_def,lagos_dmx) \
+	  --start $(OWN)/floorplan/lagos_slice.def && python3 scripts/check_floorplan.py $(call own_def,$(OWN_TOP)) \
 	  --config flow/lagos_dmx/config.mk --start $(OWN)/floorplan/lagos_dmx.def --lef $(SLICE_LEF))
 
 # scan shift through every chain: the partition alone, then the top with the partition's netlist in each copy
@@ -107,12 +109,12 @@ own-scan-slice: own-inputs
 	  --stage $(OWN_STAGE) --liberty $(CELL_LIBS_SLOW) --out $(OWN)/scan_slice --simulator $(SCAN_SIM))
 
 own-scan-dmx: own-inputs
-	$(call own_run,scan_dmx,python3 scripts/scan_shift.py lagos_dmx $(call own_netlist,lagos_dmx) $(call own_netlist,lagos_slice) \
+	$(call own_run,scan_dmx,python3 scripts/scan_shift.py lagos_dmx $(call own_netlist,$(OWN_TOP)) $(call own_netlist,lagos_slice) \
 	  --stage $(OWN_STAGE) --liberty $(CELL_LIBS_SLOW) --out $(OWN)/scan_dmx --simulator $(SCAN_SIM))
 
 # no control output unknown after reset, four-state from an unknown start
-own-x-reset:
-	$(call own_run,x_reset,tests/x_after_reset.sh)
+own-x-reset: $(if $(filter lagos_dmx_eco1,$(OWN_TOP)),$(BUILD)/eco1/x_after_reset.f)
+	$(call own_run,x_reset,$(if $(filter lagos_dmx_eco1,$(OWN_TOP)),XCHECK_FILES=$(BUILD)/eco1/x_after_reset.f) tests/x_after_reset.sh)
 
 # each check fails on its bad case, and says why
 OWN_SELFTEST = $(OWN)/selftest
