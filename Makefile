@@ -215,7 +215,8 @@ TOP = $(BUILD)/lagos_dmx
 TOP_RESULTS = $(call results,lagos_dmx)
 lagos_dmx_CTS = $(SCRIPTS)/top_trunk.tcl $(SCRIPTS)/top_port_buffers.tcl $(SCRIPTS)/top_clock_balance.tcl \
   $(SCRIPTS)/clock_regions.tcl $(SCRIPTS)/top_pdn.tcl
-TOP_VIEWS = $(TOP)/views
+RELEASE_TOP ?= $(BUILD)/eco1
+TOP_VIEWS = $(RELEASE_TOP)/views
 TOP_MODES = func shift
 TOP_CORNERS = slow typical fast
 
@@ -272,26 +273,30 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.gds &: $(T
 	$(top_orfs) do-finish do-gds
 	cp $(addprefix $(TOP_RESULTS)/6_final.,odb def v sdc gds) $(TOP)/
 
-# hand-off views of the top: the GDS, the abstract, a timing view and parasitics of each corner
+# hand-off views of the released top, the top after ECO 1 for release 1.1 (RELEASE_TOP=$(TOP) gives
+# release 1.0's): the GDS, the abstract, a timing view and parasitics of each corner
 # (each corner in a session of its own, from the constraints without their driving cells), the
 # routed netlist and the constraints of each mode
 lagos_dmx-views: $(TOP_VIEWS)/lagos_dmx.gds $(TOP_VIEWS)/lagos_dmx.lef $(TOP_VIEWS)/lagos_dmx.v $(TOP_VIEWS)/trunk.rpt \
   $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/lagos_dmx_$(corner).lib $(TOP_VIEWS)/lagos_dmx_$(corner).spef) \
   $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/lagos_dmx_$(mode).sdc)
 
-$(TOP_VIEWS)/lagos_dmx.gds: $(TOP)/6_final.gds
+$(TOP_VIEWS)/lagos_dmx.gds: $(RELEASE_TOP)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_VIEWS)/lagos_dmx.v: $(TOP)/6_final.v
+$(TOP_VIEWS)/lagos_dmx.v: $(RELEASE_TOP)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_VIEWS)/trunk.rpt: $(TOP)/trunk.rpt
+$(TOP_VIEWS)/trunk.rpt: TRUNK_STAGE = 6_final
+$(TOP_VIEWS)/trunk.rpt: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/trunk_report.tcl $(SCRIPTS)/clock_regions.tcl $(lagos_dmx_SDC)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call trunk_report,slow)
+	$(call trunk_report,fast)
+	sed -s -n '/^trunk report/,$$p' $@.slow.log $@.fast.log | grep -v '^\[' > $@
 
-$(TOP_VIEWS)/lagos_dmx_%.lib: $(TOP)/6_final.odb $(SCRIPTS)/top_views.tcl $(lagos_dmx_SDC)
+$(TOP_VIEWS)/lagos_dmx_%.lib: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/top_views.tcl $(lagos_dmx_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(lagos_dmx_SDC) > $(@D)/views_$*.sdc
 	LAGOS_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$< CONSTRAINTS=$(@D)/views_$*.sdc \
@@ -304,7 +309,7 @@ $(TOP_VIEWS)/lagos_dmx_%.spef: $(TOP_VIEWS)/lagos_dmx_%.lib
 $(TOP_VIEWS)/lagos_dmx.lef: $(TOP_VIEWS)/lagos_dmx_slow.lib
 	test -s $@
 
-$(TOP_VIEWS)/lagos_dmx_%.sdc: $(TOP)/6_final.odb $(SCRIPTS)/mode_sdc.tcl $(lagos_dmx_SDC)
+$(TOP_VIEWS)/lagos_dmx_%.sdc: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/mode_sdc.tcl $(lagos_dmx_SDC)
 	@mkdir -p $(@D)
 	LAGOS_MODE=$* DATABASE=$< CONSTRAINTS=$(lagos_dmx_SDC) SDC_OUT=$@ LIBERTY="$(slow_LIBS) $(SLICE_ABSTRACT)/lagos_slice_slow.lib" \
 	  $(LAYOUT) $(SCRIPTS)/mode_sdc.tcl > $(@D)/sdc_$*.log 2>&1

@@ -19,7 +19,7 @@ endef
 ends_partial = tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL'
 
 .PHONY: ci ci-steps ci-bench ci-mutants ci-selftest ci-latency-selftest ci-handoff-selftest ci-model ci-place ci-checks ci-equiv ci-early ci-floorplan
-.PHONY: ci-bench-dmx ci-bench-slice ci-mutants-dmx ci-mutants-slice ci-synth-dmx ci-early-dmx ci-early-slice
+.PHONY: ci-bench-dmx ci-bench-slice ci-bench-eco1 ci-mutants-dmx ci-mutants-slice ci-mutants-eco1 ci-synth-dmx ci-early-dmx ci-early-slice
 .PHONY: $(addprefix ci-checks-,$(CHECK_MODES))
 
 ci:
@@ -33,7 +33,7 @@ ci:
 ci-steps: ci-bench ci-model ci-checks ci-selftest ci-latency-selftest ci-handoff-selftest ci-equiv ci-early ci-floorplan ci-mutants
 
 # sign-off of the sources, and the error injection once the bench passes
-ci-bench: ci-bench-dmx ci-bench-slice
+ci-bench: ci-bench-dmx ci-bench-slice ci-bench-eco1
 
 ci-bench-dmx:
 	$(call ci_step,bench-dmx,$(SIGNOFF) signoff/lagos_dmx.toml --only $(BENCH_CHECKS) --out $(CI)/dmx_bench)
@@ -41,7 +41,15 @@ ci-bench-dmx:
 ci-bench-slice:
 	$(call ci_step,bench-slice,$(SIGNOFF) signoff/lagos_slice.toml --only $(BENCH_CHECKS) --out $(CI)/slice_bench)
 
-ci-mutants: ci-mutants-dmx ci-mutants-slice
+ci-mutants: ci-mutants-dmx ci-mutants-slice ci-mutants-eco1
+
+# ECO 1's lock, design and bench on the patched copies of the RTL and bench
+ci-bench-eco1:
+	$(call ci_step,bench-eco1,$(MAKE) --no-print-directory eco1-sources && \
+	  $(SIGNOFF) signoff/lagos_dmx_eco1.toml --only $(BENCH_CHECKS) --out $(CI)/eco1_bench)
+
+ci-mutants-eco1: ci-bench
+	$(call ci_step,mutants-eco1,$(SIGNOFF) signoff/lagos_dmx_eco1.toml --only mutants --out $(CI)/eco1_mutants)
 
 ci-mutants-dmx: ci-bench
 	$(call ci_step,mutants-dmx,$(SIGNOFF) signoff/lagos_dmx.toml --only mutants --out $(CI)/dmx_mutants)

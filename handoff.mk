@@ -18,7 +18,7 @@ handoff: $(HANDOFF)/manifest.txt
 
 # every file with its size and digest, and the check of the top's LEF, which must pass
 $(HANDOFF)/manifest.txt: $(SLICE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF)/lef_stripes.log
-	cd $(HANDOFF) && { echo "hand-off views of lagos_slice and lagos_dmx, written by make handoff"; \
+	cd $(HANDOFF) && { echo "hand-off views of lagos_slice and lagos_dmx from $(RELEASE_TOP), written by make handoff"; \
 	  for file in $(patsubst $(HANDOFF)/%,%,$(SLICE_HANDOFF) $(TOP_HANDOFF)); do \
 	    test -s $$file || { echo "FAIL $$file is empty" >&2; exit 1; }; \
 	    echo "$$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file"; done; } > manifest.txt.new
@@ -78,7 +78,7 @@ $(HANDOFF)/lagos_slice/lagos_slice_%.sdc: $(SLICE)/6_final.odb $(SCRIPTS)/mode_s
 
 # the trunk report of the routed top, at SS and FF, with extracted parasitics
 $(HANDOFF)/lagos_dmx/trunk.rpt: TRUNK_STAGE = 6_final
-$(HANDOFF)/lagos_dmx/trunk.rpt: $(TOP)/6_final.odb $(SCRIPTS)/trunk_report.tcl $(SCRIPTS)/clock_regions.tcl $(lagos_dmx_SDC)
+$(HANDOFF)/lagos_dmx/trunk.rpt: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/trunk_report.tcl $(SCRIPTS)/clock_regions.tcl $(lagos_dmx_SDC)
 	@mkdir -p $(@D)
 	$(call trunk_report,slow)
 	$(call trunk_report,fast)
