@@ -28,6 +28,8 @@ write_verilog $::env(INPUTS)/placed.v
 foreach bterm [[ord::get_db_block] getBTerms] {
   regsub {\[[0-9]+\]$} [$bterm getName] {} port
   if { $port in $::env(REMOVED) } {
+    # the top's port nets are dont_touch for the layout, which does not bind this copy
+    [$bterm getNet] setDoNotTouch 0
     odb::dbBTerm_destroy $bterm
   }
 }
