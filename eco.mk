@@ -77,3 +77,19 @@ eco1-paths:
 	  $(call eco1_paths,slow,SS,shift) && $(call eco1_paths,fast,FF,shift); } > $(ECO1)/paths.log 2>&1 \
 	  || { tail -n 20 $(ECO1)/paths.log; exit 1; }
 	@grep -A16 '^new paths' $(ECO1)/paths.log | grep -v '^\[' 
+
+# the edited top proved equal to the patched RTL, and a wrongly wired copy seen to differ from it
+eco1_equiv = TOP=lagos_dmx DATABASE=$(1) STAGES=$(ECO1)/synth/stages RTL="$(ECO1_RTL)" \
+  LIBERTY="$(slow_LIBS) $(abspath $(SLICE_ABSTRACT)/lagos_slice_slow.lib)" CLOCKS="$(ECO1_CLOCKS)" HELD=scan_en \
+  REMOVED=scan_out THREADS=$(THREADS) LAYOUT="$(LAYOUT)" SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) tools/equiv.sh $(2)
+ECO1_CLOCKS = core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 reg_clk
+
+.PHONY: eco1-equiv eco1-equiv-selftest
+eco1-equiv: $(ECO1)/6_final.odb $(ECO1)/synth/lagos_dmx.v
+	$(call eco1_equiv,$(ECO1)/6_final.odb,$(ECO1)/equiv)
+
+eco1-equiv-selftest: $(ECO1)/6_final.odb $(ECO1)/synth/lagos_dmx.v $(ECO1_SOURCE)/equiv_bad.tcl
+	DATABASE=$(ECO1)/6_final.odb OUT_DB=$(ECO1)/equiv_bad.odb $(LAYOUT) $(ECO1_SOURCE)/equiv_bad.tcl > $(ECO1)/equiv_bad.log 2>&1
+	! $(call eco1_equiv,$(ECO1)/equiv_bad.odb,$(ECO1)/equiv_selftest) > $(ECO1)/equiv_selftest.log 2>&1
+	grep -q 'Verdict: \(NOT\|INCONCLUSIVE\)' $(ECO1)/equiv_selftest.log
+	@echo "eco1 equivalence selftest: a wrongly wired flag is not proved equal to the patched RTL, as it should not be"
