@@ -113,7 +113,9 @@
       "+test=gmp",
       "+test=omfi",
       "+test=resets",
-      "+test=live_add"
+      "+test=live_add",
+      "+test=jc_reject",
+      "+test=jc_reject_hold"
     ]
   },
   "spec": "doc/spec.rst",
