@@ -315,16 +315,25 @@ $(TOP_VIEWS)/lagos_dmx_%.sdc: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/mode_sdc.tcl
 	  $(LAYOUT) $(SCRIPTS)/mode_sdc.tcl > $(@D)/sdc_$*.log 2>&1
 
 # every level to GDS and the ECO's top, then the sign-off of the partition, of release 1.0's top and of
-# the top after ECO 1, one after the other, and the own checks on the changed top with the partition;
-# SIGNOFF_ARGS adds options to every run, such as --release
+# the top after ECO 1, and the own checks on the changed top with the partition. The two tops' runs go
+# side by side once the partition's has passed, since each top's levels and power checks read it.
+# SIGNOFF_ARGS adds options to every run, such as --release, and the thread counts of the runs are
+# their own, so that the build's stay as they were
 SIGNOFF_ARGS ?=
-.PHONY: signoff
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_SIDE_THREADS ?= 7
+.PHONY: signoff signoff-tops signoff-lagos_dmx signoff-lagos_dmx_eco1
 signoff: $(BUILD)/lagos_slice/6_final.gds $(BUILD)/lagos_slice/6_final.def $(SLICE_VIEWS) $(TOP)/6_final.gds $(TOP)/6_final.def \
   $(BUILD)/eco1/sources.done $(BUILD)/eco1/synth/lagos_dmx.v $(BUILD)/eco1/6_final.gds $(BUILD)/eco1/6_final.def
-	signoff run signoff/lagos_slice.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	signoff run signoff/lagos_dmx.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	signoff run signoff/lagos_dmx_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/lagos_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory -j2 signoff-tops
 	$(MAKE) --no-print-directory own-checks OWN_TOP=lagos_dmx_eco1
+
+signoff-tops: signoff-lagos_dmx signoff-lagos_dmx_eco1
+
+signoff-lagos_dmx signoff-lagos_dmx_eco1: signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$*.log 2>&1; \
+	  status=$$?; grep -v '^        note' $(BUILD)/signoff_$*.log; exit $$status
 
 # after the top's variables, which its rules name
 include handoff.mk

@@ -6,7 +6,9 @@ specification, and the specification was then corrected. R1 to R12 were found
 before design work began, and S1 to S6 on a second pass over the
 specification while the RTL was written. L1 and L2 come from a later change of
 the architecture (the west port-buffer strip, budgets from the mean clock
-arrival and die area goals), checked the same way.
+arrival and die area goals), checked the same way. E1 to E4 come from the plan
+of ECO 1 (JC_REJECT, release 1.1), checked against release 1.0's RTL and its
+routed top.
 
 A serious fault delivers wrong client data, loses a transfer or misses a
 target of the specification. A moderate one gives wrong data only to a client
@@ -240,3 +242,50 @@ that software is adding. Bench runs are named by their ``+test`` argument.
      - the top's sign-off clocks check and slack on ``cl_*``
      - holds in run T9: T9 within 31.0 ps of the mean at SS and 18.4 ps at FF
        (clocks check passed), ``cl_*`` setup slack +267.0 ps at SS
+   * - E1
+     - The ECO starts from release 1.0's filled top, so the new cells can only
+       take filler sites. Each removed filler is a start cell, and "no start
+       cell moved or removed" would fail on dozens of instances.
+     - moderate
+     - The ECO script removes the fill around the new cells' places, places
+       them with every start cell locked, routes and fills again. Filler
+       cells are left out of the comparison of start and final placement.
+     - ``frozen`` in the ECO's sign-off run (ports, pins, pin order, outline,
+       placement), with its cells-moved and cells-removed figures
+     - holds in run C2: 127 cells added, none moved or removed, 631 filler
+       cells taken out and 558 put in; the check leaves filler cells out by
+       itself, so the frozen table needs no filler exception (one that
+       matches no change fails)
+   * - E2
+     - Four one-slot clients whose JC slots lie on slices 0 to 3 are
+       rejected in one multiframe. If the four JC sets were checked in one
+       cycle, a set path with one strobe and one client number would keep one
+       client and lose three.
+     - serious
+     - The demapper of release 1.0 checks the slices one a cycle, in slice
+       order, and takes at most one client a cycle. The ECO sets each client's
+       flag from its own decode of that cycle's client.
+     - ``test=jc_reject`` (groups of four clients on slices 0 to 3, rejected
+       in one frame, four bits and one ALARM.JC_CRC)
+     - fixed in the plan, test passes
+   * - E3
+     - The plan's demapper section said Cm is held only on a bad CRC, while
+       the interface and the released RTL also reject a correct CRC with Cm
+       above 952. An ECO written from one text disagrees with the other on a
+       set with Cm 953.
+     - serious
+     - The set event is exactly release 1.0's ALARM.JC_CRC event: a bad CRC,
+       or a correct CRC with Cm above 952.
+     - ``test=jc_reject`` (a bad CRC, a correct CRC with Cm 953, and one with
+       Cm 952 that sets no bit)
+     - fixed in the plan, test passes
+   * - E4
+     - At ``NUM_CLIENTS`` 12 bits 15:12 would be flops in the netlist and
+       constants in the patched RTL, so equivalence fails, and write data
+       bit 15 would stay unread.
+     - moderate
+     - The change is sized from the released ``NUM_CLIENTS``, 16: 16 flags,
+       and write data bit 15 read (with its held and access flops added).
+     - ``equiv``, ``rtl`` and ``structure`` in the ECO's sign-off run, and
+       ``make eco1-equiv``
+     - holds in run C2

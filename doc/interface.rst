@@ -214,7 +214,9 @@ Register map
 Addresses are word addresses on ``reg_addr``. Unlisted addresses, including
 every address with ``reg_addr[11:8]`` not 0, read 0 and ignore writes. Bits
 not listed read 0 and ignore writes, and no register takes write data above
-bit 14. Every register is reset by ``core_rst_n`` alone.
+bit 15. Every register is reset by ``core_rst_n`` alone. The map is that of
+release 1.1, which added JC_REJECT at 0x006 (ECO 1). In release 1.0, 0x006 was
+unlisted and no register took write data above bit 14.
 
 =============  ==================  ============================================
 address        register            content
@@ -225,6 +227,7 @@ address        register            content
 0x003          STATUS              slice and alignment state
 0x004          ALARM               latched alarms
 0x005          SKEW                skew found at the last alignment
+0x006          JC_REJECT           clients whose JC set was rejected
 0x008..0x00B   BIP_COUNT<k>        BIP-8 errors of slice k
 0x00C          OH_CTRL             overhead snapshot request
 0x010..0x01F   OH_DATA<w>          overhead snapshot, word w
@@ -262,6 +265,9 @@ ALARM               11:8     LOM              W1C     0            LOM of slice 
 ALARM               12       DESKEW_OVERFLOW  W1C     0            a deskew buffer held more than 254 words
 ALARM               13       REALIGN          W1C     0            alignment was lost while ALIGNED was set
 ALARM               14       JC_CRC           W1C     0            a JC set was rejected: bad CRC, or Cm above 952
+JC_REJECT           c        REJECT<c>        W1C     0            the JC set of client c was rejected since
+                                                                   cleared, in bit c for each client below
+                                                                   ``NUM_CLIENTS``
 SKEW                8k+7:8k  SKEW<k>          RO      0            words by which slice k led the last slice at
                                                                    the last alignment, counted after the clock
                                                                    crossings (within 2 words of the skew at the
@@ -296,6 +302,19 @@ framed. RX_RESET of a slice reads 1 while its ``rx_rst_n<k>`` is asserted
 and until the reset has crossed into ``core_clk``, and while the slice is out
 of service. ALARM is set by the same levels, so its OOF bits are also set
 after all resets.
+
+JC_REJECT tells software which client's justification control raised
+ALARM.JC_CRC. Bit c is set in the ``core_clk`` cycle in which the demapper
+takes client c's JC set and rejects it (a bad CRC, or a correct CRC with Cm
+above 952), which is the event that sets ALARM.JC_CRC for that multiframe.
+The demapper checks the slices' JC sets one slice a cycle, in slice order, and
+takes at most one client a cycle, so four rejections in one multiframe set four
+bits. The bit is set 2 to 5 cycles before ALARM.JC_CRC, so software that reads
+ALARM and then JC_REJECT finds the client. A JC set taken in the last cycles
+before a loss of alignment can set its bit although ALARM.JC_CRC is then not
+raised for it. Only ``core_rst_n`` clears JC_REJECT. A loss of alignment, the
+datapath leaving service and a client being disabled keep its bits. Write data
+bit 15 is read by this register alone.
 
 SKEW, MSI and CLIENT_STATUS belong to the datapath and read 0 while the
 datapath is out of service. After a new alignment, CM_VALID is clear while
