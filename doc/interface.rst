@@ -518,6 +518,16 @@ OH_CTRL written while BUSY is 1           For the same slice, the request toggle
                                           the new slice and the first request completes on
                                           its own. Software writes OH_CTRL only while BUSY
                                           is 0.
+JC_REJECT written with 1 in the cycle     The bit stays set: a set in the clearing cycle wins,  ``jc_reject``, a clear
+in which the demapper sets it             as in ALARM. Bits of the write that no rejection      timed onto each cycle
+                                          sets in that cycle are cleared.                       of a group's JC check
+JC_REJECT against ALARM.JC_CRC            The bit is set 2 to 5 ``core_clk`` cycles before      ``jc_reject`` (reads
+                                          ALARM.JC_CRC, so a read of JC_REJECT after ALARM      timed across the alarm
+                                          shows JC_CRC finds the client. Clearing either        time), and a check in
+                                          register leaves the other.                            every run
+JC_REJECT accessed in the first cycle     All flags are 0 from the reset, a read returns 0 and  ``jc_reject_hold``
+after ``core_rst_n`` ends                 a write clears nothing; a rejection after the reset
+                                          sets its bit as usual.
 ALARM_FRAMES written while the slices     Each partition takes the field through a              ``regs`` writes it
 count OOF or the multiframe lock          synchronizer without a handshake, so for one          before traffic only.
                                           ``rx_clk`` cycle it can compare against a mix of      With traffic it is not

@@ -553,3 +553,35 @@ clock.
 The partition's ``rx_clk`` chains can hold 4,096 flops, and the FIFO and the
 overhead capture and snapshot registers take about half of them. A
 partition that needs more changes the chain count in "LAGOS-DMX interface".
+
+ECO 1: JC rejection per client
+------------------------------
+
+Release 1.1 adds JC_REJECT at 0x006 ("LAGOS-DMX interface", section
+"Register map") as an engineering change on release 1.0's routed top. The
+partition, the outline, the pins and every cell of release 1.0 stay where they
+are. Release 1.0's RTL, bench and scripts are unchanged, so ``make`` still
+builds release 1.0. The change lives in ``eco/eco1``: ``rtl.patch`` and
+``tb.patch`` are applied to copies under ``build/eco1``, and ``eco.tcl``
+edits the final top at gate level.
+
+The set is taken from the demapper's registered state, as release 1.0 forms
+its rejection: the step's slice selects that slice's registered slot entry and
+JC check, the client number is decoded in two halves, and each client's set
+also needs its ``seen`` flag clear and no demapper reset, lost frame start,
+new JC round or core reset. The flags are 16 scan flops on two leaves of the
+register block's ungated ``core_clk`` branch. The clear is decoded from the
+registered ``in_misc`` and ``offset`` of 0x006 with the access, its write flag
+and write data bits 15:0, and a set in the clearing cycle wins. The flags are
+ORed into the register block's low read word where its address selects them.
+Write data bit 15, unread in release 1.0, gets its port buffer, its held flop
+on ``reg_clk`` and its access flop on ``core_clk``.
+
+The change was sized at about 125 cells: 22 for the slice selection, 10 for
+the decode and enable, 16 sets, 48 for the flags and their next state, 3 for
+the clear decode, 23 for the read path and 4 for write data bit 15. The
+one-cycle set path runs about 40 um from the demapper's flops to the flags
+and needs no register on the demapper's side. The flags go at the end of the
+``core_clk`` chain that ended on the register port's reset synchronizer, and
+the held bit at the end of the ``reg_clk`` chain. Figures are in the run record
+"ECO 1".
