@@ -255,13 +255,15 @@ chains        clock           ports on       flops        note
                               slice k        9k+7)
 9k+8          ``core_clk``    west edge,     201          inside partition k
                               slice k
-36 to 49      ``core_clk``    north edge     467          top
+36            ``core_clk``    north edge     484          top, ending on JC_REJECT's flags
+37 to 49      ``core_clk``    north edge     467          top
 50            ``core_clk``    north edge     456          top
-51            ``reg_clk``     north edge     75           top
+51            ``reg_clk``     north edge     76           top, ending on write data bit 15
 ============  ==============  =============  ===========  ==================================
 
-The lengths are those of runs P7 and T10, in which every chain but 50 gave
-its input back inverted. The netlist holds the order of the flops in each chain.
+The lengths are those of release 1.1 (runs P7 and C2). ECO 1 added 17 flops
+at the end of chain 36 and one at the end of chain 51, which held 467 and 75
+in release 1.0. In run T10 every chain but 50 gave its input back inverted. The netlist holds the order of the flops in each chain.
 
 In the ``shift`` mode ``scan_en`` is 1, every clock pin runs at 100 MHz and
 every clock gate is held open through its test enable, which is tied to
@@ -336,3 +338,18 @@ trunk report        the top's clock trunk at SS and FF: gate outputs and their s
 Timing in the views that rests on the SRAM's typical-only model, and the
 partition's figures in the top's views, which rest on its abstract, are
 estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's top with ECO 1 (JC_REJECT at 0x006, see
+"LAGOS-DMX interface"), made on the routed layout. The outline, every pin and
+its order, the partitions and every cell of release 1.0 are where they were,
+so a floorplan built for release 1.0 takes release 1.1 unchanged. The
+hand-off views of the top are those of the changed top, and the partition's
+are release 1.0's.
+
+``reg_wdata[15]`` now drives a register. Its pin was placed for release 1.0,
+which did not read it, so it lies at the north-east corner of the die, about
+100 um east of the other write data pins, and its own port buffer sits
+beside it. It takes the same ``reg_clk`` budget as the other write data bits.

@@ -50,6 +50,21 @@ T9     37bd1ad   routed     +91.6 / 0        met               +9.9        n/r  
 T10    35dd208   routed     +138.1 / 0       met               +10.5       38 (*)    0              224.6 x 157.1
 =====  ========  =========  ===============  ================  ==========  ========  =============  =============
 
+Top after ECO 1, ``lagos_dmx_eco1``
+-----------------------------------
+
+=====  ========  =====================  ===============  ==========  ===========  ==============================
+run    commit    stage                  core_clk WNS     hold        cells added  die (um)
+                                        / TNS                        / rerouted
+=====  ========  =====================  ===============  ==========  ===========  ==============================
+C1     258909b   ECO on T10, routed     +95.2 / 0        +10.5       126 / 243    224.6 x 157.1
+C2     5e3d4dd   ECO on T10, routed     +105.9 / 0       +10.5       127 / 249    224.6 x 157.1
+=====  ========  =====================  ===============  ==========  ===========  ==============================
+
+C1 and C2 were judged by partial sign-off runs (logic and timing checks), and
+C2 again by a whole run that recorded its figures. The router left no
+violation after detailed routing in either.
+
 n/r: not run. Overflow is that of global routing; DRC is the router's count
 after detailed routing. (*) the router's final global-route count of tracks
 over capacity, with no gcell edge short of tracks; detailed routing left no
@@ -74,6 +89,8 @@ P7, T8, T9         "P7, T8 and T9: west strip, scan-input budgets and the balanc
                    clock"
 T10                "T10: the top's whole sign-off run, and the own checks on it"
 release 1.0        "Release 1.0"
+C1, C2             "ECO 1: JC rejection per client"
+release 1.1        "Release 1.1"
 =================  ==================================================================
 
 Cell counts
