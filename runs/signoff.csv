@@ -15,6 +15,22 @@ lagos_dmx,setup_slack_ns,0.138054
 lagos_dmx,synth_cells,20001
 lagos_dmx,timed_endpoints,35186
 lagos_dmx,wire_length_um,220258
+lagos_dmx_eco1,bench_cycles,87038
+lagos_dmx_eco1,bench_latency_cycles,9
+lagos_dmx_eco1,bench_line_gbps,435.4
+lagos_dmx_eco1,cell_area_um2,5239.59
+lagos_dmx_eco1,core_area_um2,34480
+lagos_dmx_eco1,die_area_um2,35299.9
+lagos_dmx_eco1,excepted_endpoints,524
+lagos_dmx_eco1,exceptions,10
+lagos_dmx_eco1,hold_slack_ns,0.010532
+lagos_dmx_eco1,max_delays_ns,0.94
+lagos_dmx_eco1,period_ns,0.941
+lagos_dmx_eco1,power_mw,129.541
+lagos_dmx_eco1,setup_slack_ns,0.105853
+lagos_dmx_eco1,synth_cells,19921
+lagos_dmx_eco1,timed_endpoints,35258
+lagos_dmx_eco1,wire_length_um,223211
 lagos_slice,bench_cycles,87038
 lagos_slice,bench_latency_cycles,9
 lagos_slice,bench_line_gbps,435.4
