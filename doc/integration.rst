@@ -263,7 +263,8 @@ chains        clock           ports on       flops        note
 
 The lengths are those of release 1.1 (runs P7 and C2). ECO 1 added 17 flops
 at the end of chain 36 and one at the end of chain 51, which held 467 and 75
-in release 1.0. In run T10 every chain but 50 gave its input back inverted. The netlist holds the order of the flops in each chain.
+in release 1.0. In run C2 every chain gives its input back inverted but 36,
+50 and 51, which give it back true (in run T10 all but 50 inverted). The netlist holds the order of the flops in each chain.
 
 In the ``shift`` mode ``scan_en`` is 1, every clock pin runs at 100 MHz and
 every clock gate is held open through its test enable, which is tied to

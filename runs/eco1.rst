@@ -132,3 +132,97 @@ The one-cycle set path of about 40 um meets timing with
 +352 ps, so the strobe is not registered on the demapper's side. In shift mode
 the same paths hold by the same hold margins, with setup at the 10 ns shift
 period.
+
+C2: the whole sign-off run
+--------------------------
+
+``signoff run signoff/lagos_dmx_eco1.toml -j 4 --record`` in the working
+checkout, with the partition's whole run of the same checkout in place
+(``lagos_slice``: ``SIGNOFF PASS``, 28 passed, the same figures as its
+release 1.0 run)::
+
+  PASS  frozen       5 of 5 items passed, 156 s
+  PASS  equiv        6 of 6 items passed, 1121 s
+  PASS  rtl          6 of 6 items passed, 1282 s
+  PASS  routing      6 of 6 items passed, 1553 s
+  PASS  bench        20 of 20 items passed, 2039 s
+  PASS  slack        36 of 36 items passed, 2097 s
+  PASS  power        8 of 8 items passed, 2231 s
+  PASS  ir           2 of 2 items passed, 2594 s
+  PASS  coverage     3 of 3 items passed, 3713 s
+  PASS  clocks       16 of 16 items passed, 3912 s
+  PASS  drc          3 of 3 items passed, 7903 s
+  PASS  gatesim      24 of 24 items passed, 7905 s
+  PASS  mutants      2 of 2 items passed, 8745 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: ... synth_cells=19921 die_area_um2=35300 cell_area_um2=5239.6 power_mw=129.54
+    period_ns=0.941 setup_slack_ns=0.10585 hold_slack_ns=0.010532 ...
+  SIGNOFF PASS lagos_dmx_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Against release 1.0's top (T10 and its release runs): 127 more placed cells
+(33,234), cell area 5,239.6 um2 (+19.7), power 129.54 mW (+0.03), static IR
+drop 1.15% (unchanged), coverage 99.5% of lines and 98.0% of branches,
+mutants 90% of all and 85% of control caught, DRC clean in the 74 windows
+that the deck ran. The bench ran all twelve runs on the patched RTL and, in
+``gatesim``, on the synthesized and the final netlist. The run took 2 h 26 min
+on 4 threads beside CI and the partition's run, most of it in DRC.
+
+The bench
+---------
+
+``eco/eco1/tb.patch`` keeps release 1.0's ten runs as they are and adds two.
+``jc_reject`` drives three groups of four one-slot clients, each group with its
+JC on slices 0 to 3 of one frame, and four single clients: a bad CRC on one
+client sets only its bit and ALARM.JC_CRC, a correct CRC with Cm 953 sets its
+bit and one with Cm 952 none (E3), a group rejected in one frame sets four
+bits (E2), a write of ones clears only those bits (bit 15 included), and six
+clears are timed onto a group's JC check, of which 4 landed in a set cycle
+and kept the bit. Reads of ALARM narrow the first cycle in which JC_CRC reads
+set, and JC_REJECT read a cycle after that must hold the whole group.
+``jc_reject_hold`` writes every bit in the first cycle after ``core_rst_n``
+ends, keeps the bits over a disabled client, ``reg_rst_n``, a loss of
+alignment and the datapath leaving service, and reads 0 in the first cycle
+after a core reset in traffic. A monitor in every run checks at the register
+port that JC_REJECT, read after ALARM.JC_CRC was seen, holds a client that
+the bench's model rejected.
+
+The bench reaches no signal inside the design, since the sign-off's design
+check refuses that and the same bench runs on the netlists. In scratch
+copies of the patched register block, a set delayed by 10, 60 and 100 cycles
+failed the timed ordering check on every seed tried, 200 cycles also the
+monitor, and 3 cycles on one seed of three; delays of 1 and 2 cycles, which
+the plan allows, passed. Of 13 hand mutants of the new logic, 12 were caught.
+The one that survives drops the guard ``!(rst || lost || step[0])`` from the
+demapper's rejection: it differs only where the demapper's reset, a lost
+frame start or a new JC round meets a take in the same cycle, which no run
+reaches. It is listed as a miss. The sign-off's own draw of mutants put none
+in the new logic.
+
+Own checks on C2
+----------------
+
+``make own-checks OWN_TOP=lagos_dmx_eco1`` on the whole run's netlists and
+parasitics, with the partition's: every check passed.
+
+==================================  =============================  ==============
+check                               C2                             T10
+==================================  =============================  ==============
+flat setup / hold at SS             +105.8 / +23.6 ps              +137.9 / +30.7
+flat hold at FF                     +10.6 ps                       +10.6
+``core_clk`` insertion, SS          356 ps                         354
+``core_clk`` skew across levels     46 ps (SS), 41 (FF)            45, 40
+gate output spread, SS              14.7 ps                        14.6
+gated flop share                    98.4%                          98.5%
+SLVT share                          5.8%                           5.8%
+SRAM power, least                   5.414 mW                       5.414
+widest plain channel                5.04 um                        5.04
+floorplan, M7 stripes               none of 4,646 signal shapes    none
+scan shift                          52 top and 9 partition         same
+                                    chains, 76 to 484 flops
+four-state reset run                passed on the patched RTL      passed
+==================================  =============================  ==============
+
+The added flops lengthen chain 36 to 484 flops and chain 51 to 76, and both
+now give their input back true.
