@@ -8,7 +8,7 @@
 ECO1 = $(BUILD)/eco1
 ECO1_SOURCE = eco/eco1
 ECO1_RTL = $(addprefix $(ECO1)/,$(lagos_dmx_RTL))
-ECO1_TB_FILES = $(sort $(wildcard tb/*.sv tb/*.f tb/scan/*.sv))
+ECO1_TB_FILES = $(sort $(wildcard tb/*.sv tb/*.svh tb/*.f tb/scan/*.sv))
 ECO1_RESULTS = $(BUILD)/lagos_dmx/orfs/results/asap7/lagos_dmx/eco1
 
 .PHONY: eco1-sources eco1-synth eco1-route eco1-final eco1-paths

@@ -1,3 +1,4 @@
++incdir+tb
 rtl/lagos_pkg.sv
 rtl/lagos_sync.sv
 rtl/lagos_reset_sync.sv

@@ -42,11 +42,17 @@ module lagos_dmx_tb;
     end
   end
 
+  // a receive clock that a run stops stays low from its next rising edge until the run starts it again
+  bit         rx_clock_stopped [4];
+
   for (genvar k = 0; k < 4; k++) begin : g_rx_clock
     initial begin
       wait (clocks_running);
       #(rx_phase_ns[k]);
       forever begin
+        if (rx_clock_stopped[k]) begin
+          wait (!rx_clock_stopped[k]);
+        end
         rx_clk[k] = 1'b1;
         #(rx_half_ns);
         rx_clk[k] = 1'b0;
@@ -1525,6 +1531,33 @@ module lagos_dmx_tb;
     end
   endtask
 
+  // resets over the transfers between clocks, stopped receive clocks and concurrent requests: each part
+  // is a task of its own file, and +part=NAME runs one of them alone
+  `include "run_crossings_resets.svh"
+  `include "run_rx_stop.svh"
+  `include "run_concurrency.svh"
+
+  task automatic run_crossings();
+    string part;
+    part = "all";
+    void'($value$plusargs("part=%s", part));
+    if (part == "all" || part == "fifo_resets") begin
+      crossings_fifo_resets();
+    end
+    if (part == "all" || part == "snapshot_resets") begin
+      crossings_snapshot_resets();
+    end
+    if (part == "all" || part == "held_request") begin
+      crossings_held_request();
+    end
+    if (part == "all" || part == "rx_stop") begin
+      crossings_rx_stop();
+    end
+    if (part == "all" || part == "concurrency") begin
+      crossings_concurrency();
+    end
+  endtask
+
   // the test sequence
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1563,6 +1596,7 @@ module lagos_dmx_tb;
       "omfi": run_omfi();
       "resets": run_resets();
       "live_add": run_live_add();
+      "crossings": run_crossings();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_run();

@@ -1,0 +1,4 @@
+// placeholder: tasks of the crossings run
+  task automatic crossings_concurrency();
+  endtask
+
