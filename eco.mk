@@ -37,6 +37,10 @@ $(ECO1_RTL): $(ECO1)/sources.done
 $(ECO1)/x_after_reset.f: tb/x_after_reset.f $(ECO1)/sources.done
 	sed -e 's#^rtl/#$(ECO1)/rtl/#' -e 's#^tb/#$(ECO1)/tb/#' $< > $@
 
+# the bench's file list on the patched copies, for the random-start run
+$(ECO1)/lagos_dmx_tb.f: tb/lagos_dmx_tb.f $(ECO1)/sources.done
+	sed -e 's#^rtl/#$(ECO1)/rtl/#' -e 's#^tb/#$(ECO1)/tb/#' -e 's#^+incdir+tb$$#+incdir+$(ECO1)/tb#' $< > $@
+
 # synthesis of the patched RTL, as the top's: the reference of the equivalence check
 $(ECO1)/synth.key: FORCE $(ECO1)/sources.done $(lagos_dmx_SYNTH_INPUTS)
 	$(call write_key,$(ECO1_RTL) $(lagos_dmx_SDC) tools/synth.tcl tools/tools.mk $(lagos_dmx_SYNTH_INPUTS),$(THREADS) $(LEAK_PRICE) $(lagos_dmx_SYNTH_OPTIONS))

@@ -32,10 +32,10 @@ define own_run
 endef
 
 .PHONY: own-checks own-inputs own-flat-timing own-flat-timing-slow own-flat-timing-fast own-gate-spread own-gated-share
-.PHONY: own-slvt-share own-sram-power own-channels own-floorplan own-scan-shift own-scan-slice own-scan-dmx own-x-reset own-selftest
+.PHONY: own-slvt-share own-sram-power own-channels own-floorplan own-scan-shift own-scan-slice own-scan-dmx own-x-reset own-random-start own-selftest
 
 OWN_CHECKS = own-flat-timing-slow own-flat-timing-fast own-gate-spread own-gated-share own-slvt-share own-sram-power \
-  own-channels own-floorplan own-scan-slice own-scan-dmx own-x-reset
+  own-channels own-floorplan own-scan-slice own-scan-dmx own-x-reset own-random-start
 
 # every check runs, and the summary names those that failed
 own-checks:
@@ -116,6 +116,10 @@ own-scan-dmx: own-inputs
 own-x-reset: $(if $(filter lagos_dmx_eco1,$(OWN_TOP)),$(BUILD)/eco1/x_after_reset.f)
 	$(call own_run,x_reset,$(if $(filter lagos_dmx_eco1,$(OWN_TOP)),XCHECK_FILES=$(BUILD)/eco1/x_after_reset.f) tests/x_after_reset.sh)
 
+# all resets together from random flop and memory contents, then the first access and traffic, three seeds
+own-random-start: $(if $(filter lagos_dmx_eco1,$(OWN_TOP)),$(BUILD)/eco1/lagos_dmx_tb.f)
+	$(call own_run,random_start,$(if $(filter lagos_dmx_eco1,$(OWN_TOP)),RANDOM_START_FILES=$(BUILD)/eco1/lagos_dmx_tb.f) tests/random_start.sh)
+
 # each check fails on its bad case, and says why
 OWN_SELFTEST = $(OWN)/selftest
 expect_failure = ! { $(1); } > $(OWN_SELFTEST)/$(2).log 2>&1 && grep -q '$(3)' $(OWN_SELFTEST)/$(2).log && echo "selftest $(2): failed as it should"
@@ -151,4 +155,8 @@ own-selftest: own-inputs
 	@$(call expect_failure,$(floorplan_bad_top),floorplan_grid,^     u_slice0 stands at y = 1.000 um.* off the M4 track grid)
 	@$(call expect_failure,python3 scripts/scan_shift.py lagos_slice tests/cases/scan_broken_slice.v \
 	  --liberty $(CELL_LIBS_SLOW) --out $(OWN_SELFTEST)/scan --simulator $(SCAN_SIM),scan_shift,^FAIL chain 3:)
+	@sed '/port_state *<= PORT_IDLE;/d' rtl/dmx_reg_port.sv > $(OWN_SELFTEST)/dmx_reg_port.sv
+	@sed 's|^rtl/dmx_reg_port.sv$$|$(OWN_SELFTEST)/dmx_reg_port.sv|' tb/lagos_dmx_tb.f > $(OWN_SELFTEST)/random_start.f
+	@grep -qx '$(OWN_SELFTEST)/dmx_reg_port.sv' $(OWN_SELFTEST)/random_start.f
+	@$(call expect_failure,RANDOM_START_FILES=$(OWN_SELFTEST)/random_start.f tests/random_start.sh,random_start,^FAIL random start 1 )
 	@echo "own selftest passed"

@@ -1,7 +1,6 @@
-diff -ru a/tb/lagos_dmx_tb.sv b/tb/lagos_dmx_tb.sv
 --- a/tb/lagos_dmx_tb.sv
 +++ b/tb/lagos_dmx_tb.sv
-@@ -1476,6 +1476,542 @@
+@@ -1482,6 +1482,542 @@
      end
    endtask
  
@@ -544,16 +543,15 @@ diff -ru a/tb/lagos_dmx_tb.sv b/tb/lagos_dmx_tb.sv
    // golden tables of the reference model
    logic [127:0] model_keystream [WORDS_PER_FRAME];
    logic [23:0]  model_jc [56];
-@@ -1563,6 +2099,8 @@
+@@ -1596,6 +2132,8 @@
        "omfi": run_omfi();
        "resets": run_resets();
        "live_add": run_live_add();
 +      "jc_reject": run_jc_reject();
 +      "jc_reject_hold": run_jc_reject_hold();
+       "crossings": run_crossings();
        default: fail($sformatf("no run named %s", test));
      endcase
-     finish_run();
-diff -ru a/tb/tb_pkg.sv b/tb/tb_pkg.sv
 --- a/tb/tb_pkg.sv
 +++ b/tb/tb_pkg.sv
 @@ -26,6 +26,7 @@
