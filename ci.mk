@@ -1,5 +1,9 @@
 CI = $(BUILD)/ci
 SIGNOFF = signoff run -j $(THREADS)
+# the bench checks and the mutants run side by side from the start, the mutants with more threads,
+# since they take longest
+BENCH_THREADS ?= $(THREADS)
+MUTANT_THREADS ?= $(THREADS)
 BENCH_CHECKS = lock,design,bench,coverage
 CHECK_MODES = func shift
 slice_clocks = $(shell python3 -c 'import json; print(*(clock["port"] for clock in json.load(open("designs/lagos_slice.json"))["clocks"]))')
@@ -19,7 +23,7 @@ endef
 ends_partial = tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL'
 
 .PHONY: ci ci-steps ci-bench ci-mutants ci-selftest ci-latency-selftest ci-handoff-selftest ci-model ci-place ci-checks ci-equiv ci-early ci-floorplan
-.PHONY: ci-bench-dmx ci-bench-slice ci-bench-eco1 ci-mutants-dmx ci-mutants-slice ci-mutants-eco1 ci-synth-dmx ci-early-dmx ci-early-slice
+.PHONY: ci-eco1-sources ci-bench-dmx ci-bench-slice ci-bench-eco1 ci-mutants-dmx ci-mutants-slice ci-mutants-eco1 ci-synth-dmx ci-early-dmx ci-early-slice
 .PHONY: $(addprefix ci-checks-,$(CHECK_MODES))
 
 ci:
@@ -30,32 +34,35 @@ ci:
 	echo "ci: $$(grep -cs ' pass$$' $(CI)/summary) passed, $$(grep -cs ' FAIL$$' $(CI)/summary) failed"; \
 	exit $$status
 
-ci-steps: ci-bench ci-model ci-checks ci-selftest ci-latency-selftest ci-handoff-selftest ci-equiv ci-early ci-floorplan ci-mutants
+ci-steps: ci-mutants ci-bench ci-model ci-checks ci-selftest ci-latency-selftest ci-handoff-selftest ci-equiv ci-early ci-floorplan
 
 # sign-off of the sources, and the error injection once the bench passes
 ci-bench: ci-bench-dmx ci-bench-slice ci-bench-eco1
 
 ci-bench-dmx:
-	$(call ci_step,bench-dmx,$(SIGNOFF) signoff/lagos_dmx.toml --only $(BENCH_CHECKS) --out $(CI)/dmx_bench)
+	$(call ci_step,bench-dmx,signoff run -j $(BENCH_THREADS) signoff/lagos_dmx.toml --only $(BENCH_CHECKS) --out $(CI)/dmx_bench)
 
 ci-bench-slice:
-	$(call ci_step,bench-slice,$(SIGNOFF) signoff/lagos_slice.toml --only $(BENCH_CHECKS) --out $(CI)/slice_bench)
+	$(call ci_step,bench-slice,signoff run -j $(BENCH_THREADS) signoff/lagos_slice.toml --only $(BENCH_CHECKS) --out $(CI)/slice_bench)
 
 ci-mutants: ci-mutants-dmx ci-mutants-slice ci-mutants-eco1
 
+# the patched copies, once for both of the ECO's steps
+ci-eco1-sources:
+	$(call ci_step,eco1-sources,$(MAKE) --no-print-directory eco1-sources)
+
 # ECO 1's lock, design and bench on the patched copies of the RTL and bench
-ci-bench-eco1:
-	$(call ci_step,bench-eco1,$(MAKE) --no-print-directory eco1-sources && \
-	  $(SIGNOFF) signoff/lagos_dmx_eco1.toml --only $(BENCH_CHECKS) --out $(CI)/eco1_bench)
+ci-bench-eco1: ci-eco1-sources
+	$(call ci_step,bench-eco1,signoff run -j $(BENCH_THREADS) signoff/lagos_dmx_eco1.toml --only $(BENCH_CHECKS) --out $(CI)/eco1_bench)
 
-ci-mutants-eco1: ci-bench
-	$(call ci_step,mutants-eco1,$(SIGNOFF) signoff/lagos_dmx_eco1.toml --only mutants --out $(CI)/eco1_mutants)
+ci-mutants-eco1: ci-eco1-sources
+	$(call ci_step,mutants-eco1,signoff run -j $(MUTANT_THREADS) signoff/lagos_dmx_eco1.toml --only mutants --out $(CI)/eco1_mutants)
 
-ci-mutants-dmx: ci-bench
-	$(call ci_step,mutants-dmx,$(SIGNOFF) signoff/lagos_dmx.toml --only mutants --out $(CI)/dmx_mutants)
+ci-mutants-dmx:
+	$(call ci_step,mutants-dmx,signoff run -j $(MUTANT_THREADS) signoff/lagos_dmx.toml --only mutants --out $(CI)/dmx_mutants)
 
-ci-mutants-slice: ci-bench
-	$(call ci_step,mutants-slice,$(SIGNOFF) signoff/lagos_slice.toml --only mutants --out $(CI)/slice_mutants)
+ci-mutants-slice:
+	$(call ci_step,mutants-slice,signoff run -j $(MUTANT_THREADS) signoff/lagos_slice.toml --only mutants --out $(CI)/slice_mutants)
 
 ci-model:
 	$(call ci_step,model,python3 -m unittest discover -s model)
