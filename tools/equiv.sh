@@ -88,5 +88,11 @@ EOF
 status=0
 $EQUIV_EXE --config job.yaml > run.log 2>&1 || status=$?
 grep -h 'Verdict' run.log || tail -n 20 run.log
-echo "equivalence of $TOP: exit $status"
+case $status in
+  0) verdict="equal" ;;
+  1) if grep -q 'Verdict: NOT-EQUIVALENT' run.log; then verdict="not equal"; else verdict="failed"; fi ;;
+  2) verdict="no answer" ;;
+  *) verdict="not run" ;;
+esac
+echo "equivalence of $TOP: $verdict (exit $status)"
 exit $status
