@@ -94,9 +94,9 @@ eco1-equiv: $(ECO1)/6_final.odb $(ECO1)/synth/lagos_dmx.v
 
 eco1-equiv-selftest: $(ECO1)/6_final.odb $(ECO1)/synth/lagos_dmx.v $(ECO1_SOURCE)/equiv_bad.tcl
 	DATABASE=$(ECO1)/6_final.odb OUT_DB=$(ECO1)/equiv_bad.odb $(LAYOUT) $(ECO1_SOURCE)/equiv_bad.tcl > $(ECO1)/equiv_bad.log 2>&1
-	! $(call eco1_equiv,$(ECO1)/equiv_bad.odb,$(ECO1)/equiv_selftest) > $(ECO1)/equiv_selftest.log 2>&1
-	grep -q 'Verdict: \(NOT\|INCONCLUSIVE\)' $(ECO1)/equiv_selftest.log
-	@echo "eco1 equivalence selftest: a wrongly wired flag is not proved equal to the patched RTL, as it should not be"
+	$(call eco1_equiv,$(ECO1)/equiv_bad.odb,$(ECO1)/equiv_selftest) > $(ECO1)/equiv_selftest.log 2>&1 || true
+	grep -q '^equivalence of lagos_dmx: not equal ' $(ECO1)/equiv_selftest.log || { tail -n 5 $(ECO1)/equiv_selftest.log; exit 1; }
+	@echo "eco1 equivalence selftest: read data bit 15 taken from its register's complement is found not equal to the patched RTL"
 
 # the new cells highlighted in the routed top, between the demapper and the register block
 ECO1_PICTURE_AREA = 115 60 180 160
