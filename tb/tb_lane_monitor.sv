@@ -314,4 +314,177 @@ module tb_lane_monitor (
     end
   end
 
+  // port latency: for each data word of the slice that arrives last at its frame position, from the
+  // rx_clk edge that samples its first byte to the core_clk edge that puts it on a lane
+  int  core_edges = 0;
+  real core_edge_ns [EDGE_HISTORY];
+  int  port_latency_words = 0;
+  int  port_latency_candidates = 0;
+  int  port_latency_idle = 0;
+  real port_latency_least_ns = 0.0;
+  real port_latency_most_ns = 0.0;
+  real crossing_least_ns = 0.0;
+  real crossing_most_ns = 0.0;
+  int  partition_least = 0;
+  int  partition_most = 0;
+  int  top_least = 0;
+  int  top_most = 0;
+  real core_period_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    core_edge_ns[core_edges % EDGE_HISTORY] = $realtime;
+  end
+
+  function automatic int position_row(int slice, int word, int mfas, real first_ns);
+    for (int row = 0; row < LATENCY_FRAMES; row++) begin
+      if (port_frame[slice][row][word] >= 0 && port_mfas[slice][row][word] == mfas &&
+          port_first_ns[slice][row][word] > first_ns - POSITION_WINDOW_NS &&
+          port_first_ns[slice][row][word] < first_ns + POSITION_WINDOW_NS) begin
+        return row;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void measure_port_latency(int lane, logic [127:0] value);
+    int client;
+    int serial;
+    int entry;
+    int slice;
+    int frame;
+    int word;
+    int row;
+    int other_row;
+    int edge_number;
+    int edges;
+    int partition;
+    int top;
+    real first_ns;
+    real write_ns;
+    real lane_ns;
+    real latency_ns;
+    real start_ns;
+    if (value[127:124] != MARK_DATA ||
+        value[47:0] != data_check(int'(value[123:120]), int'(value[119:104]), int'(value[103:80]), int'(value[79:48]))) begin
+      return;
+    end
+    client = int'(value[123:120]);
+    serial = int'(value[79:48]);
+    entry = serial % LATENCY_SERIALS;
+    if (sent_serial[client][entry] != serial) begin
+      return;
+    end
+    slice = sent_slice[client][entry];
+    frame = sent_frame[client][entry];
+    word = sent_word[client][entry];
+    row = frame % LATENCY_FRAMES;
+    lane_ns = core_edge_ns[core_edges % EDGE_HISTORY];
+    first_ns = port_first_ns[slice][row][word];
+    if (port_frame[slice][row][word] != frame || !port_written(slice, row, word) ||
+        lane_ns - first_ns > POSITION_WINDOW_NS) begin
+      return;
+    end
+    port_latency_candidates++;
+
+    // a slip moves a slice's words against the design's frame positions until it has framed again
+    for (int s = 0; s < SLICES; s++) begin
+      if (port_slip_ns[s] > first_ns - SLIP_SETTLE_NS && port_slip_ns[s] <= lane_ns) begin
+        return;
+      end
+    end
+
+    // the word counts when no other slice's word of the same position was written into its FIFO later
+    write_ns = port_write_ns(slice, row, word);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != slice) begin
+        other_row = position_row(s, word, port_mfas[slice][row][word], first_ns);
+        if (other_row >= 0) begin
+          if (!port_written(s, other_row, word) || port_write_ns(s, other_row, word) > write_ns) begin
+            return;
+          end
+        end
+      end
+    end
+
+    // core_clk edges after the FIFO write, up to the lane edge; T0 is the CROSSING_CORE_EDGES-th of them
+    edges = 0;
+    edge_number = core_edges;
+    while (edges < EDGE_HISTORY - 1 && core_edge_ns[edge_number % EDGE_HISTORY] > write_ns + 0.0001) begin
+      edges++;
+      edge_number--;
+    end
+    top = edges - CROSSING_CORE_EDGES;
+    start_ns = core_edge_ns[(edge_number + CROSSING_CORE_EDGES) % EDGE_HISTORY];
+    partition = port_next_edge[slice][row][word] - port_first_edge[slice][row][word] + WRITE_RX_EDGES;
+    latency_ns = lane_ns - first_ns;
+    core_period_ns = core_edge_ns[core_edges % EDGE_HISTORY] - core_edge_ns[(core_edges - 1) % EDGE_HISTORY];
+    if (port_latency_words == 0 || latency_ns < port_latency_least_ns) begin
+      port_latency_least_ns = latency_ns;
+    end
+    if (port_latency_words == 0 || latency_ns > port_latency_most_ns) begin
+      port_latency_most_ns = latency_ns;
+    end
+    if (port_latency_words == 0 || start_ns - write_ns < crossing_least_ns) begin
+      crossing_least_ns = start_ns - write_ns;
+    end
+    if (port_latency_words == 0 || start_ns - write_ns > crossing_most_ns) begin
+      crossing_most_ns = start_ns - write_ns;
+    end
+    if (port_latency_words == 0 || partition < partition_least) begin
+      partition_least = partition;
+    end
+    if (port_latency_words == 0 || partition > partition_most) begin
+      partition_most = partition;
+    end
+    if (port_latency_words == 0 || top < top_least) begin
+      top_least = top;
+    end
+    if (port_latency_words == 0 || top > top_most) begin
+      top_most = top;
+    end
+    if (partition > WRITE_RX_EDGES + 1) begin
+      port_latency_idle++;
+    end
+    port_latency_words++;
+    if (top > TOP_LATENCY_LIMIT) begin
+      fail($sformatf("lane %0d: word %0d of client %0d from slice %0d took %0d core cycles from T0 to the lane (%0.3f ns from rx_data%0d), above the limit of %0d (Latency)",
+                     lane, serial, client, slice, top, latency_ns, slice, TOP_LATENCY_LIMIT));
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b1) begin
+      if (cl_valid0 === 1'b1) begin
+        measure_port_latency(0, cl_data0);
+      end
+      if (cl_valid1 === 1'b1) begin
+        measure_port_latency(1, cl_data1);
+      end
+      if (cl_valid2 === 1'b1) begin
+        measure_port_latency(2, cl_data2);
+      end
+      if (cl_valid3 === 1'b1) begin
+        measure_port_latency(3, cl_data3);
+      end
+    end
+  end
+
+  function automatic void report_port_latency();
+    if (port_latency_words == 0) begin
+      if (port_latency_candidates > 0) begin
+        fail("words reached the lanes, but none of the last slice was measured from the ports");
+      end else begin
+        note("port latency: no data word reached the lanes");
+      end
+      return;
+    end
+    $display("FIGURE %s %0.3f", PORT_LATENCY_FIGURE, port_latency_most_ns);
+    note($sformatf("port latency of %0d words of the last slice: %0.3f to %0.3f ns (%0.2f to %0.2f core cycles); partition %0d to %0d rx cycles (%0d words after an idle rx cycle), crossing %0.3f to %0.3f ns, top share %0d to %0d core cycles, limit %0d",
+                   port_latency_words, port_latency_least_ns, port_latency_most_ns,
+                   port_latency_least_ns / core_period_ns, port_latency_most_ns / core_period_ns,
+                   partition_least, partition_most, port_latency_idle, crossing_least_ns, crossing_most_ns,
+                   top_least, top_most, TOP_LATENCY_LIMIT));
+  endfunction
+
 endmodule

@@ -113,8 +113,10 @@ package tb_pkg;
     logic [127:0] word;
     int bit_index;
     state = 16'hFFFF;
+    /* verilator unroll_disable */
     for (int w = 0; w < WORDS_PER_FRAME; w++) begin
       word = '0;
+      /* verilator unroll_disable */
       for (int b = 0; b < 128; b++) begin
         bit_index = 128 * w + b;
         if (bit_index >= 48) begin
@@ -131,6 +133,7 @@ package tb_pkg;
     logic [7:0] crc;
     logic feedback;
     crc = '0;
+    /* verilator unroll_disable */
     for (int b = 15; b >= 0; b--) begin
       feedback = crc[7] ^ value[b];
       crc = {crc[6:0], 1'b0};
@@ -216,18 +219,21 @@ package tb_pkg;
   int serial_base [CLIENT_IDS][MULTIFRAMES];
 
   function automatic void clear_plan(int plan);
+    /* verilator unroll_disable */
     for (int e = 0; e < SLOTS; e++) begin
       plan_slot[plan][e] = -1;
     end
   endfunction
 
   function automatic void use_plan_from(int multiframe, int plan);
+    /* verilator unroll_disable */
     for (int m = multiframe; m < MULTIFRAMES; m++) begin
       plan_of_multiframe[m] = plan;
     end
   endfunction
 
   function automatic void set_cm_from(int client, int multiframe, int cm);
+    /* verilator unroll_disable */
     for (int m = multiframe; m < MULTIFRAMES; m++) begin
       jc_value[client][m] = cm;
       jc_bad[client][m] = 0;
@@ -246,12 +252,16 @@ package tb_pkg;
     int order;
     int best;
     bit accept;
+    /* verilator unroll_disable */
     for (int p = 0; p < PLANS; p++) begin
+      /* verilator unroll_disable */
       for (int c = 0; c < CLIENT_IDS; c++) begin
         plan_ts[p][c] = 0;
         plan_first[p][c] = -1;
       end
+      /* verilator unroll_disable */
       for (int position = 0; position < SLOTS; position++) begin
+        /* verilator unroll_disable */
         for (int e = 0; e < SLOTS; e++) begin
           if (slot_order(e) == position && plan_slot[p][e] >= 0) begin
             plan_rank[p][e] = plan_ts[p][plan_slot[p][e]];
@@ -263,9 +273,11 @@ package tb_pkg;
         end
       end
     end
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       cm_used[c][0] = cm_initial[c];
       serial_base[c][0] = 0;
+      /* verilator unroll_disable */
       for (int m = 0; m + 1 < MULTIFRAMES; m++) begin
         accept = !jc_bad[c][m] && jc_value[c][m] <= GMP_P;
         cm_used[c][m + 1] = accept ? jc_value[c][m] : cm_used[c][m];
@@ -291,6 +303,7 @@ package tb_pkg;
   function automatic int epoch_of(int frame);
     int e;
     e = 0;
+    /* verilator unroll_disable */
     for (int i = 0; i < epoch_count; i++) begin
       if (epoch_frame[i] <= frame) begin
         e = i;
@@ -356,6 +369,7 @@ package tb_pkg;
   int  source_mfas0_frame [SLICES];
 
   function automatic void reset_sources();
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       source_run[s] = 0;
       source_start_ns[s] = 0.0;
@@ -378,6 +392,7 @@ package tb_pkg;
   function automatic int popcount8(logic [7:0] value);
     int n;
     n = 0;
+    /* verilator unroll_disable */
     for (int b = 0; b < 8; b++) begin
       n += int'(value[b]);
     end
@@ -387,12 +402,15 @@ package tb_pkg;
   function automatic void init();
     build_keystream();
     reset_sources();
+    /* verilator unroll_disable */
     for (int p = 0; p < PLANS; p++) begin
       clear_plan(p);
     end
     use_plan_from(0, 0);
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       cm_initial[c] = 0;
+      /* verilator unroll_disable */
       for (int m = 0; m < MULTIFRAMES; m++) begin
         jc_value[c][m] = 0;
         jc_bad[c][m] = 0;
@@ -402,6 +420,71 @@ package tb_pkg;
     end
     start_line(250, 14);
     commit_plan();
+  endfunction
+
+  // port latency of the last slice's words
+  localparam string PORT_LATENCY_FIGURE = "port_latency_ns";
+  localparam int    TOP_LATENCY_LIMIT   = 10;
+  localparam int    WRITE_RX_EDGES      = 7;
+  localparam int    CROSSING_CORE_EDGES = 4;
+  localparam int    LATENCY_FRAMES      = 4;
+  localparam int    LATENCY_SERIALS     = 4096;
+  localparam int    EDGE_HISTORY        = 512;
+  localparam real   POSITION_WINDOW_NS  = 500.0;
+  localparam real   SLIP_SETTLE_NS      = 12000.0;
+
+  // each frame position of a slice, by frame modulo LATENCY_FRAMES: the rx_clk edges that sampled the
+  // port word with its first byte and the port word after it (-1 until sampled)
+  int  port_frame [SLICES][LATENCY_FRAMES][WORDS_PER_FRAME];
+  int  port_mfas [SLICES][LATENCY_FRAMES][WORDS_PER_FRAME];
+  real port_first_ns [SLICES][LATENCY_FRAMES][WORDS_PER_FRAME];
+  int  port_first_edge [SLICES][LATENCY_FRAMES][WORDS_PER_FRAME];
+  int  port_next_edge [SLICES][LATENCY_FRAMES][WORDS_PER_FRAME];
+
+  // rising edges of the receive clocks, and the last slip of each slice
+  int  port_edges [SLICES];
+  real port_edge_ns [SLICES][EDGE_HISTORY];
+  real port_slip_ns [SLICES];
+
+  // slice, frame and word of each data word sent, by client and serial modulo LATENCY_SERIALS
+  int  sent_serial [CLIENT_IDS][LATENCY_SERIALS];
+  int  sent_slice [CLIENT_IDS][LATENCY_SERIALS];
+  int  sent_frame [CLIENT_IDS][LATENCY_SERIALS];
+  int  sent_word [CLIENT_IDS][LATENCY_SERIALS];
+
+  // each source clears its own slice's records and a quarter of the clients'
+  function automatic void clear_port_records(int slice);
+    port_edges[slice] = 0;
+    port_slip_ns[slice] = -1.0e9;
+    /* verilator unroll_disable */
+    for (int row = 0; row < LATENCY_FRAMES; row++) begin
+      /* verilator unroll_disable */
+      for (int word = 0; word < WORDS_PER_FRAME; word++) begin
+        port_frame[slice][row][word] = -1;
+        port_next_edge[slice][row][word] = -1;
+      end
+    end
+    /* verilator unroll_disable */
+    for (int client = slice; client < CLIENT_IDS; client += SLICES) begin
+      /* verilator unroll_disable */
+      for (int entry = 0; entry < LATENCY_SERIALS; entry++) begin
+        sent_serial[client][entry] = -1;
+      end
+    end
+  endfunction
+
+  // the frame word is written into the slice FIFO WRITE_RX_EDGES edges after its next port word
+  function automatic bit port_written(int slice, int row, int word);
+    int edge_number;
+    if (port_next_edge[slice][row][word] < 0) begin
+      return 0;
+    end
+    edge_number = port_next_edge[slice][row][word] + WRITE_RX_EDGES;
+    return edge_number <= port_edges[slice] && port_edges[slice] - edge_number < EDGE_HISTORY;
+  endfunction
+
+  function automatic real port_write_ns(int slice, int row, int word);
+    return port_edge_ns[slice][(port_next_edge[slice][row][word] + WRITE_RX_EDGES) % EDGE_HISTORY];
   endfunction
 
 endpackage

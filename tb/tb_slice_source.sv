@@ -45,6 +45,7 @@ module tb_slice_source #(
         overhead_history[i][r] = '0;
       end
     end
+    clear_port_records(SLICE);
   end
 
   function automatic logic [31:0] junk();
@@ -149,6 +150,145 @@ module tb_slice_source #(
     return data_word(client, frame_multiframe_value, index, serial_base[client][frame_multiframe_value] + index);
   endfunction
 
+  // frame words by the stream byte that holds their first byte, then by the port word that sent it
+  int queued_frame [8];
+  int queued_word [8];
+  int queued_mfas [8];
+  int queued_byte [8];
+  int queued_count = 0;
+  int sent_now_frame [8];
+  int sent_now_word [8];
+  int sent_now_mfas [8];
+  int sent_now_count = 0;
+  int sampled_row [8];
+  int sampled_word [8];
+  int sampled_count = 0;
+
+  function automatic void track_frame_word(logic [127:0] plain, int index);
+    int client;
+    int serial;
+    int entry;
+    if (queued_count == 8) begin
+      fail($sformatf("slice %0d: more frame words in the stream than the latency bookkeeping holds", SLICE));
+      queued_count = 0;
+    end
+    queued_frame[queued_count] = frame;
+    queued_word[queued_count] = index;
+    queued_mfas[queued_count] = frame_mfas_value;
+    queued_byte[queued_count] = stream_bytes;
+    queued_count++;
+    if (index % WORDS_PER_ROW != 0 && plain[127:124] == MARK_DATA) begin
+      client = int'(plain[123:120]);
+      serial = int'(plain[79:48]);
+      entry = serial % LATENCY_SERIALS;
+      sent_serial[client][entry] = serial;
+      sent_slice[client][entry] = SLICE;
+      sent_frame[client][entry] = frame;
+      sent_word[client][entry] = index;
+    end
+  endfunction
+
+  // a slip moves the words behind it forward; a word whose first byte is dropped starts in the next port word
+  function automatic void slip_frame_words(int bytes);
+    for (int i = 0; i < queued_count; i++) begin
+      queued_byte[i] = queued_byte[i] > bytes ? queued_byte[i] - bytes : 0;
+    end
+    port_slip_ns[SLICE] = $realtime;
+  endfunction
+
+  // words starting in the first 16 bytes leave in this port word, also when junk replaces it
+  function automatic void send_frame_words();
+    int kept;
+    kept = 0;
+    for (int i = 0; i < queued_count; i++) begin
+      if (queued_byte[i] < 16) begin
+        sent_now_frame[sent_now_count] = queued_frame[i];
+        sent_now_word[sent_now_count] = queued_word[i];
+        sent_now_mfas[sent_now_count] = queued_mfas[i];
+        sent_now_count++;
+      end else begin
+        queued_frame[kept] = queued_frame[i];
+        queued_word[kept] = queued_word[i];
+        queued_mfas[kept] = queued_mfas[i];
+        queued_byte[kept] = queued_byte[i] - 16;
+        kept++;
+      end
+    end
+    queued_count = kept;
+  endfunction
+
+  // the design samples rx_data at the rising edge after the source drives it
+  always @(posedge rx_clk) begin
+    int row;
+    port_edges[SLICE]++;
+    port_edge_ns[SLICE][port_edges[SLICE] % EDGE_HISTORY] = $realtime;
+    if (rx_valid === 1'b1) begin
+      for (int i = 0; i < sampled_count; i++) begin
+        port_next_edge[SLICE][sampled_row[i]][sampled_word[i]] = port_edges[SLICE];
+      end
+      for (int i = 0; i < sent_now_count; i++) begin
+        row = sent_now_frame[i] % LATENCY_FRAMES;
+        port_frame[SLICE][row][sent_now_word[i]] = sent_now_frame[i];
+        port_mfas[SLICE][row][sent_now_word[i]] = sent_now_mfas[i];
+        port_first_ns[SLICE][row][sent_now_word[i]] = $realtime;
+        port_first_edge[SLICE][row][sent_now_word[i]] = port_edges[SLICE];
+        port_next_edge[SLICE][row][sent_now_word[i]] = -1;
+        sampled_row[i] = row;
+        sampled_word[i] = sent_now_word[i];
+      end
+      sampled_count = sent_now_count;
+      sent_now_count = 0;
+    end
+  end
+
+  // back to frame 0 with no history, as at the start of a run
+  function automatic void rewind();
+    frame = 0;
+    word = 0;
+    started = 0;
+    stream = '0;
+    stream_bytes = 0;
+    rate_accumulator = 0;
+    bip_running = 8'h00;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      bip_of_frame[i] = 8'h00;
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < HISTORY; i++) begin
+      overhead_frame[i] = -1;
+    end
+    queued_count = 0;
+    sent_now_count = 0;
+    sampled_count = 0;
+    clear_port_records(SLICE);
+  endfunction
+
+  // words that the line sends while the receive clock is stopped are lost: no port latency is kept for
+  // them, and the words behind them are counted as after a slip
+  bit skipping = 0;
+
+  int skip_count = 0;
+
+  // the source's own process makes the lost words, so that the generator is built once
+  initial begin
+    forever begin
+      wait (skip_count > 0);
+      skipping = 1;
+      repeat (skip_count) begin
+        void'(next_frame_word());
+      end
+      skipping = 0;
+      port_slip_ns[SLICE] = $realtime;
+      skip_count = 0;
+    end
+  end
+
+  task automatic skip_words(int count);
+    skip_count = count;
+    wait (skip_count == 0);
+  endtask
+
   // next frame word, scrambled, with the bookkeeping of its frame
   function automatic logic [127:0] next_frame_word();
     logic [127:0] plain;
@@ -181,6 +321,9 @@ module tb_slice_source #(
     end else begin
       plain = payload_word(238 * row + column - 1);
       bip_running = bip_running ^ fold_bytes(plain);
+    end
+    if (!skipping) begin
+      track_frame_word(plain, index);
     end
     word++;
     if (word == WORDS_PER_FRAME) begin
@@ -222,11 +365,13 @@ module tb_slice_source #(
       if (source_slip_bytes[SLICE] > 0) begin
         stream = stream << (8 * source_slip_bytes[SLICE]);
         stream_bytes -= source_slip_bytes[SLICE];
+        slip_frame_words(source_slip_bytes[SLICE]);
         source_slip_bytes[SLICE] = 0;
       end
       out = stream[511 -: 128];
       stream = stream << 128;
       stream_bytes -= 16;
+      send_frame_words();
       if (source_garbage[SLICE]) begin
         out = junk_word();
       end
@@ -241,6 +386,7 @@ module tb_slice_source #(
   // overhead of a sent frame with the given MFAS and OMFI, as 64 bytes in the order of the snapshot
   function automatic bit find_overhead(int mfas, int omfi, output logic [511:0] bytes, output int found_frame);
     int f;
+    /* verilator unroll_disable */
     for (int i = 0; i < HISTORY; i++) begin
       f = overhead_frame[i];
       if (f >= 0 && frame_omfi(f) == omfi && 8'(frame_mfas(f)) == 8'(mfas)) begin
