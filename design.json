@@ -113,7 +113,8 @@
       "+test=gmp",
       "+test=omfi",
       "+test=resets",
-      "+test=live_add"
+      "+test=live_add",
+      "+test=crossings"
     ]
   },
   "spec": "doc/spec.rst",

@@ -178,7 +178,10 @@ module lagos_dmx_tb;
     u_host.expect_read(address, mask, value, what);
   endtask
 
+  // the simulator inlines every task and function into the test process, where unrolled loops made
+  // over 100 MB of C++ for the crossings run, so the test process's loops are kept rolled
   function automatic void forget_configuration();
+    /* verilator unroll_disable */
     for (int e = 0; e < SLOTS; e++) begin
       slotmap_written[e] = 5'h00;
     end
@@ -188,6 +191,7 @@ module lagos_dmx_tb;
 
   task automatic program_slotmap(int plan, logic [CLIENT_IDS-1:0] clients);
     logic [4:0] value;
+    /* verilator unroll_disable */
     for (int e = 0; e < SLOTS; e++) begin
       value = 5'h00;
       if (plan_slot[plan][e] >= 0 && clients[plan_slot[plan][e]]) begin
@@ -201,6 +205,7 @@ module lagos_dmx_tb;
   endtask
 
   task automatic set_clients(logic [CLIENT_IDS-1:0] mask);
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       if (mask[c] != clients_enabled[c]) begin
         write_register(ADDR_CLIENT_CTRL + 12'(c), {31'h0, mask[c]});
@@ -268,6 +273,7 @@ module lagos_dmx_tb;
   function automatic int newest_frame();
     int f;
     f = -1;
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       if (source_run[s] && source_frame[s] > f) begin
         f = source_frame[s];
@@ -279,6 +285,7 @@ module lagos_dmx_tb;
   function automatic int oldest_frame();
     int f;
     f = 1 << 30;
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       if (source_run[s] && source_frame[s] < f) begin
         f = source_frame[s];
@@ -322,6 +329,7 @@ module lagos_dmx_tb;
   // starts the line on every slice, each after its own skew
   task automatic start_line_traffic(real skew_ns [4], bit otuc_rate);
     start_line(250, 14);
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       source_offset[s] = byte_offset(s);
       source_rate_numerator[s] = otuc_rate ? 8223 : 1;
@@ -334,6 +342,7 @@ module lagos_dmx_tb;
   function automatic logic [CLIENT_IDS-1:0] clients_on_slices(int plan, logic [3:0] slices);
     logic [CLIENT_IDS-1:0] mask;
     mask = '0;
+    /* verilator unroll_disable */
     for (int e = 0; e < SLOTS; e++) begin
       if (plan_slot[plan][e] >= 0 && plan_slot[plan][e] < CLIENT_IDS && slices[e / 20]) begin
         mask[plan_slot[plan][e]] = 1'b1;
@@ -387,6 +396,7 @@ module lagos_dmx_tb;
   function automatic int expect_alignment(int align_frame, logic [CLIENT_IDS-1:0] clients);
     int latest;
     latest = -1;
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       if (clients[c]) begin
         expected_start[c] = start_after_alignment(c, align_frame);
@@ -406,6 +416,7 @@ module lagos_dmx_tb;
     int latest;
     late = '0;
     latest = -1;
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       if (clients[c] && u_monitor.starts[c] == starts_before[c]) begin
         late[c] = 1'b1;
@@ -419,6 +430,7 @@ module lagos_dmx_tb;
       return;
     end
     wait_frame(latest + 2);
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       if (late[c]) begin
         if (u_monitor.starts[c] == starts_before[c]) begin
@@ -433,6 +445,7 @@ module lagos_dmx_tb;
   endtask
 
   function automatic void allow_gaps(logic [CLIENT_IDS-1:0] clients);
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       if (clients[c]) begin
         u_monitor.allow_gap(c);
@@ -490,9 +503,11 @@ module lagos_dmx_tb;
     int swap;
     int other;
     int next;
+    /* verilator unroll_disable */
     for (int e = 0; e < SLOTS; e++) begin
       order[e] = e;
     end
+    /* verilator unroll_disable */
     for (int e = SLOTS - 1; e > 0; e--) begin
       other = draw_below(e + 1);
       swap = order[e];
@@ -501,7 +516,9 @@ module lagos_dmx_tb;
     end
     clear_plan(plan);
     next = 0;
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
+      /* verilator unroll_disable */
       for (int i = 0; i < counts[c] && next < SLOTS; i++) begin
         plan_slot[plan][order[next]] = c;
         next++;
@@ -510,8 +527,10 @@ module lagos_dmx_tb;
   endfunction
 
   function automatic void near_full_rates(int first_multiframe);
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       cm_initial[c] = 952;
+      /* verilator unroll_disable */
       for (int m = first_multiframe; m < MULTIFRAMES; m++) begin
         jc_value[c][m] = 952 - (3 * c + 5 * m) % 11;
         jc_bad[c][m] = 0;
@@ -532,6 +551,7 @@ module lagos_dmx_tb;
   endfunction
 
   function automatic void small_skews(ref real skew_ns [4], input real largest);
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       skew_ns[s] = largest * real'(draw_below(1001)) / 1000.0;
     end
@@ -564,6 +584,7 @@ module lagos_dmx_tb;
   endtask
 
   function automatic void lane_rules_only();
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       u_monitor.expect_none(c);
     end
@@ -579,6 +600,7 @@ module lagos_dmx_tb;
     small_skews(skew, 20.0);
     bring_up(ALARM_FRAMES_RESET, skew, 1'b0);
     wait_frame(first_frame_of(5) + 1);
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       if (u_monitor.complete_multiframes[c] < 2) begin
         fail($sformatf("client %0d completed %0d multiframes, expected 2 (multiframes 3 and 4)", c,
@@ -627,9 +649,11 @@ module lagos_dmx_tb;
     logic [31:0] value;
     workload_plan();
     total = (seed % 2 == 1) ? 300.0 : 290.0 + real'(draw_below(1001)) / 100.0;
+    /* verilator unroll_disable */
     for (int s = 0; s < 4; s++) begin
       order[s] = s;
     end
+    /* verilator unroll_disable */
     for (int s = 3; s > 0; s--) begin
       other = draw_below(s + 1);
       swap = order[s];
@@ -647,6 +671,7 @@ module lagos_dmx_tb;
 
     check_skew_register(4'hF, 8223.0 / 8500.0, "skew");
     wait_frame(first_frame_of(4) + 1);
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       if (u_monitor.complete_multiframes[c] < 1) begin
         fail($sformatf("client %0d has no complete multiframe at %0.1f ns of skew", c, total));
@@ -680,6 +705,7 @@ module lagos_dmx_tb;
     // one word lost on slice 1
     wait_frame(first_frame_of(3) + 4);
     on_slice = clients_on_slices(0, 4'b0010);
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       if (on_slice[c]) begin
         u_monitor.allow_corrupt(c, $realtime + 6.0 * frame_ns + 500.0);
@@ -696,6 +722,7 @@ module lagos_dmx_tb;
     expect_alarm_bit(BIT_REALIGN, 1'b1, "word loss");
 
     // three bytes slip on slice 1
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       if (on_slice[c]) begin
         u_monitor.allow_corrupt(c, $realtime + 6.0 * frame_ns + 500.0);
@@ -712,9 +739,11 @@ module lagos_dmx_tb;
     expect_alarm_bit(BIT_REALIGN, 1'b1, "byte slip");
 
     // every slice carries unframed data for fifteen frames, long enough for LOF
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       u_monitor.allow_corrupt(c, $realtime + 6.0 * frame_ns + 500.0);
     end
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       source_garbage[s] = 1;
     end
@@ -724,11 +753,13 @@ module lagos_dmx_tb;
     if (value[3:0] != 4'hF || value[7:4] != 4'hF || value[BIT_ALIGNED]) begin
       fail($sformatf("unframed slices: STATUS 0x%08h, expected OOF and LOF of every slice and not ALIGNED", value));
     end
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       check_alarm_delay(status_set_ns[s], status_set_ns[4 + s], 7, $sformatf("LOF of slice %0d after OOF", s));
     end
 
     // framing resumes, and the first FAS found is lost again by a slip before it is confirmed
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       source_garbage[s] = 0;
     end
@@ -737,11 +768,13 @@ module lagos_dmx_tb;
       begin
         wait_frame(oldest_frame() + 1);
         wait_ns(0.5 * frame_ns);
+        /* verilator unroll_disable */
         for (int s = 0; s < SLICES; s++) begin
           source_slip_bytes[s] = 5;
         end
       end
     join
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       check_alarm_delay(status_clear_ns[s], status_clear_ns[4 + s], 7, $sformatf("LOF of slice %0d cleared after IF", s));
     end
@@ -765,6 +798,7 @@ module lagos_dmx_tb;
   task automatic poll_status(int frame);
     logic [31:0] value;
     real last_ns;
+    /* verilator unroll_disable */
     for (int b = 0; b < 32; b++) begin
       status_set_ns[b] = -1.0;
       status_clear_ns[b] = -1.0;
@@ -777,6 +811,7 @@ module lagos_dmx_tb;
         status_poll_ns = $realtime - last_ns;
       end
       last_ns = $realtime;
+      /* verilator unroll_disable */
       for (int b = 0; b < 32; b++) begin
         if (value[b] && status_set_ns[b] < 0.0) begin
           status_set_ns[b] = $realtime;
@@ -829,12 +864,14 @@ module lagos_dmx_tb;
     int reported;
     int ahead;
     last = -1;
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       if (in_service[s] && (last < 0 || source_mfas0_ns[s] > source_mfas0_ns[last])) begin
         last = s;
       end
     end
     read_register(ADDR_SKEW, value);
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       if (in_service[s]) begin
         reported = int'(value[8 * s +: 8]);
@@ -859,14 +896,17 @@ module lagos_dmx_tb;
     int swap;
     int other;
     counts = '{14, 14, 12, 12, 8, 10, 6, 4};
+    /* verilator unroll_disable */
     for (int e = 0; e < SLOTS; e++) begin
       order[e] = e;
     end
+    /* verilator unroll_disable */
     for (int band = 0; band < 3; band++) begin
       int low;
       int size;
       low = band == 0 ? 0 : band == 1 ? 40 : 60;
       size = band == 0 ? 40 : 20;
+      /* verilator unroll_disable */
       for (int e = size - 1; e > 0; e--) begin
         other = draw_below(e + 1);
         swap = order[low + e];
@@ -876,7 +916,9 @@ module lagos_dmx_tb;
     end
     clear_plan(0);
     next = 0;
+    /* verilator unroll_disable */
     for (int c = 0; c < 8; c++) begin
+      /* verilator unroll_disable */
       for (int i = 0; i < counts[c]; i++) begin
         plan_slot[0][order[next]] = c;
         next++;
@@ -934,6 +976,7 @@ module lagos_dmx_tb;
     set_clients(16'h001F);
     set_control(1, 1'b1);
     wait_ns(200.0);
+    /* verilator unroll_disable */
     for (int c = 5; c < 8; c++) begin
       u_monitor.expect_none(c);
     end
@@ -960,6 +1003,7 @@ module lagos_dmx_tb;
     source_run[2] = 0;
     source_run[3] = 0;
     wait_ns(200.0);
+    /* verilator unroll_disable */
     for (int c = 3; c < 8; c++) begin
       u_monitor.expect_none(c);
     end
@@ -979,6 +1023,7 @@ module lagos_dmx_tb;
     int multiframe;
     int k;
     int jc_multiframe;
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       if (clients[c]) begin
         omfi_before = frame_omfi(oldest_frame());
@@ -1027,6 +1072,7 @@ module lagos_dmx_tb;
       fail($sformatf("OH_CTRL reads 0x%08h after a snapshot of slice %0d was started", value, slice));
       return;
     end
+    /* verilator unroll_disable */
     for (int w = 0; w < 16; w++) begin
       read_register(ADDR_OH_DATA + 12'(w), value);
       snapshot[511 - 32 * w -: 32] = value;
@@ -1062,9 +1108,11 @@ module lagos_dmx_tb;
     expect_register(ADDR_CONTROL, 32'h7, 32'h0, "CONTROL reset value");
     expect_register(ADDR_ALARM_FRAMES, 32'hFFF, 32'(ALARM_FRAMES_RESET), "ALARM_FRAMES reset value");
     expect_register(ADDR_OH_CTRL, 32'h3, 32'h0, "OH_CTRL reset value");
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       expect_register(ADDR_CLIENT_CTRL + 12'(c), 32'h1, 32'h0, "CLIENT_CTRL reset value");
     end
+    /* verilator unroll_disable */
     for (int e = 0; e < SLOTS; e++) begin
       expect_register(ADDR_SLOTMAP + 12'(e), 32'h1F, 32'h0, "SLOTMAP reset value");
     end
@@ -1072,6 +1120,7 @@ module lagos_dmx_tb;
 
   task automatic read_bip_counts(output int counts [4]);
     logic [31:0] value;
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       read_register(ADDR_BIP_COUNT + 12'(s), value);
       counts[s] = int'(value);
@@ -1093,23 +1142,28 @@ module lagos_dmx_tb;
     // registers with the datapath out of service
     check_reset_values();
     check_unlisted_addresses();
+    /* verilator unroll_disable */
     for (int e = 0; e < SLOTS; e++) begin
       write_register(ADDR_SLOTMAP + 12'(e), {27'h0, e % 3 == 0, 4'(e % 16)});
     end
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       write_register(ADDR_CLIENT_CTRL + 12'(c), 32'h1);
     end
     write_register(ADDR_ALARM_FRAMES, 32'hFFFF_F123);
+    /* verilator unroll_disable */
     for (int e = 0; e < SLOTS; e++) begin
       expect_register(ADDR_SLOTMAP + 12'(e), 32'h1F, {27'h0, e % 3 == 0, 4'(e % 16)}, "SLOTMAP read back");
       slotmap_written[e] = {e % 3 == 0, 4'(e % 16)};
     end
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       expect_register(ADDR_CLIENT_CTRL + 12'(c), 32'h1, 32'h1, "CLIENT_CTRL read back");
     end
     clients_enabled = 16'hFFFF;
     expect_register(ADDR_ALARM_FRAMES, 32'hFFF, 32'h123, "ALARM_FRAMES read back");
     configure_and_start(8, skew, 1'b0, clients_on_line, clients_on_line);
+    /* verilator unroll_disable */
     for (int e = 0; e < SLOTS; e++) begin
       expect_register(ADDR_SLOTMAP + 12'(e), 32'h1F, {27'h0, slotmap_written[e]}, "SLOTMAP in service");
     end
@@ -1121,9 +1175,11 @@ module lagos_dmx_tb;
 
     // received MSI, captured at MFAS 2 to 21 of the aligned stream
     wait_frame(6 + 24);
+    /* verilator unroll_disable */
     for (int e = 0; e < SLOTS; e++) begin
       expect_register(ADDR_MSI + 12'(e), 32'hFF, {24'h0, msi_byte(e, plan_slot[0][e] >= 0)}, "MSI");
     end
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       check_overhead_snapshot(s);
     end
@@ -1139,6 +1195,7 @@ module lagos_dmx_tb;
     end
     masks = '{8'h01, 8'h81, 8'hFF, 8'h0F};
     from = newest_frame() + 2;
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       source_bip_mask[s] = masks[s];
       source_bip_from[s] = from;
@@ -1162,6 +1219,7 @@ module lagos_dmx_tb;
 
     // loss of multiframe on every slice with the datapath running on
     expect_register(ADDR_ALARM, 32'h7FFF, 32'h0, "ALARM with clean traffic");
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       source_mfas_stuck[s] = 1;
     end
@@ -1171,6 +1229,7 @@ module lagos_dmx_tb;
     expect_register(ADDR_ALARM, 32'h7FFF, 32'h0000_0F00, "ALARM LOM after writing 0");
     write_register(ADDR_ALARM, 32'h0000_0200);
     expect_register(ADDR_ALARM, 32'h7FFF, 32'h0000_0F00, "ALARM LOM cleared while LOM holds (W1C rule)");
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       source_mfas_stuck[s] = 0;
     end
@@ -1180,6 +1239,7 @@ module lagos_dmx_tb;
     expect_register(ADDR_ALARM, 32'h7FFF, 32'h0, "ALARM after clearing LOM");
 
     // loss of frame on slice 2 ends the run
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       if (clients_on_slices(0, 4'b0100)[c]) begin
         u_monitor.allow_corrupt(c, $realtime + 6.0 * 956.0 * 2.0 * rx_half_ns + 500.0);
@@ -1209,6 +1269,7 @@ module lagos_dmx_tb;
     plan_slot[0][30] = 3;
     plan_slot[0][72] = 3;
     use_plan_from(0, 0);
+    /* verilator unroll_disable */
     for (int c = 0; c < 4; c++) begin
       set_cm_from(c, 0, 500);
     end
@@ -1226,7 +1287,9 @@ module lagos_dmx_tb;
     set_cm_from(3, 3, 3);
     set_cm_from(3, 5, 952);
     jc_value[3][4] = 1000;
+    /* verilator unroll_disable */
     for (int c = 0; c < 4; c++) begin
+      /* verilator unroll_disable */
       for (int m = 0; m < MULTIFRAMES; m++) begin
         jc_ii[c][m] = ((c + m) % 2) == 0;
         jc_di[c][m] = ((c + m) % 3) == 0;
@@ -1256,6 +1319,7 @@ module lagos_dmx_tb;
     wait_frame(first_frame_of(5) + 2);
     // a correct CRC with Cm above 952 is rejected and raises JC_CRC as well
     expect_register(ADDR_ALARM, 32'h7FFF, 32'h4000, "ALARM after a JC with Cm above 952 and a good CRC (JC_CRC)");
+    /* verilator unroll_disable */
     for (int c = 0; c < 4; c++) begin
       if (u_monitor.last_multiframe[c] <= 4) begin
         u_monitor.check_last_multiframe(c);
@@ -1264,12 +1328,14 @@ module lagos_dmx_tb;
 
     // one client on all 80 slots
     clear_datapath("single client");
+    /* verilator unroll_disable */
     for (int c = 0; c < 4; c++) begin
       u_monitor.expect_none(c);
     end
     u_monitor.set_quiet(0, "");
     set_clients(16'h0000);
     clear_plan(1);
+    /* verilator unroll_disable */
     for (int e = 0; e < SLOTS; e++) begin
       plan_slot[1][e] = 13;
     end
@@ -1338,6 +1404,7 @@ module lagos_dmx_tb;
     length = u_host.last_transfer_cycles;
     steps = 2 * (length + 2);
     log_resets = 0;
+    /* verilator unroll_disable */
     for (int step = 0; step < steps; step++) begin
       value = 100 + step;
       fork
@@ -1407,6 +1474,7 @@ module lagos_dmx_tb;
     end
     rx_rst_n[0] = 1'b1;
     first_access_after_reset("rx_rst_n0");
+    /* verilator unroll_disable */
     for (int s = 0; s < SLICES; s++) begin
       wait_frame(oldest_frame() + 3);
       pulse_rx_reset(s, RX_RESET_NS);
@@ -1498,6 +1566,7 @@ module lagos_dmx_tb;
     $readmemh("tests/cases/jc_crc.hex", model_jc);
     $readmemh("tests/cases/gmp_decisions.hex", model_gmp);
     mismatches = 0;
+    /* verilator unroll_disable */
     for (int w = 0; w < WORDS_PER_FRAME; w++) begin
       if (model_keystream[w] !== keystream[w]) begin
         mismatches++;
@@ -1508,7 +1577,9 @@ module lagos_dmx_tb;
     end
     line = 0;
     foreach (jc_cm[i]) begin
+      /* verilator unroll_disable */
       for (int ii = 0; ii < 2; ii++) begin
+        /* verilator unroll_disable */
         for (int di = 0; di < 2; di++) begin
           if (model_jc[line] !== jc_bytes(jc_cm[i], 1'(ii), 1'(di), 1'b0)) begin
             fail($sformatf("JC of Cm %0d, II %0d, DI %0d is %06h, the model has %06h", jc_cm[i], ii, di,
@@ -1522,6 +1593,7 @@ module lagos_dmx_tb;
       if (model_gmp[i][967:952] !== 16'(gmp_cm[i])) begin
         fail($sformatf("gmp table line %0d holds Cm %0d, expected %0d", i, model_gmp[i][967:952], gmp_cm[i]));
       end
+      /* verilator unroll_disable */
       for (int j = 1; j <= GMP_P; j++) begin
         if (model_gmp[i][GMP_P - j] !== gmp_data(j, gmp_cm[i])) begin
           fail($sformatf("gmp decision of word %0d at Cm %0d differs from the model", j, gmp_cm[i]));
@@ -1537,6 +1609,25 @@ module lagos_dmx_tb;
   `include "run_rx_stop.svh"
   `include "run_concurrency.svh"
 
+  // between parts: the line stops, the bench's tables, sources and monitor start again as at the start of
+  // a run, and each part then brings the design up from its own resets
+  task automatic restart_bench();
+    reset_sources();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++) begin
+      rx_clock_stopped[k] = 0;
+    end
+    #(100.0);
+    init();
+    u_source0.rewind();
+    u_source1.rewind();
+    u_source2.rewind();
+    u_source3.rewind();
+    rx_stop_clear_scoreboard();
+    forget_configuration();
+    omfi_marks_from = 0;
+  endtask
+
   task automatic run_crossings();
     string part;
     part = "all";
@@ -1550,8 +1641,14 @@ module lagos_dmx_tb;
     if (part == "all" || part == "held_request") begin
       crossings_held_request();
     end
+    if (part == "all") begin
+      restart_bench();
+    end
     if (part == "all" || part == "rx_stop") begin
       crossings_rx_stop();
+    end
+    if (part == "all") begin
+      restart_bench();
     end
     if (part == "all" || part == "concurrency") begin
       crossings_concurrency();
@@ -1576,11 +1673,13 @@ module lagos_dmx_tb;
     forget_configuration();
     core_phase_ns = real'(draw_below(941)) / 1000.0;
     reg_phase_ns = real'(draw_below(8000)) / 1000.0;
+    /* verilator unroll_disable */
     for (int k = 0; k < 4; k++) begin
       rx_phase_ns[k] = real'(draw_below(1176)) / 1000.0;
     end
     case (test)
       "workload", "skew", "live_add": watchdog_ns = 300000.0;
+      "crossings": watchdog_ns = 900000.0;
       default: watchdog_ns = 600000.0;
     endcase
     clocks_running = 1;
@@ -1604,6 +1703,8 @@ module lagos_dmx_tb;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", u_monitor.cycle);
+    u_monitor.report_port_latency();
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENT_IDS; c++) begin
       if (u_monitor.words[c] > 0 || u_monitor.error_words[c] > 0) begin
         note($sformatf("client %0d: %0d words, %0d starts, %0d whole multiframes, %0d words in corrupt windows of which %0d corrupt",

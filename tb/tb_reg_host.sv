@@ -171,6 +171,49 @@ module tb_reg_host (
     transfers++;
   endtask
 
+  // a request held high through any reset until an acknowledge comes out of reset
+  task automatic held_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                               output logic [31:0] read_data, output real ack_ns);
+    int cycles;
+    read_data = '0;
+    ack_ns = -1.0;
+    @(negedge reg_clk);
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+    end
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+    cycles = 0;
+    forever begin
+      @(negedge reg_clk);
+      cycles++;
+      if (reg_ack === 1'b1 && !in_reset()) begin
+        break;
+      end
+      if (cycles > TIMEOUT_CYCLES) begin
+        fail($sformatf("no reg_ack within %0d reg_clk cycles for a %s of 0x%03h held through a reset", TIMEOUT_CYCLES,
+                       write ? "write" : "read", address));
+        reg_req <= 1'b0;
+        return;
+      end
+    end
+    ack_ns = $realtime;
+    read_data = reg_rdata;
+    reg_req <= 1'b0;
+    reg_we <= 1'b0;
+    cycles = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+      if (++cycles > TIMEOUT_CYCLES) begin
+        fail($sformatf("reg_ack stays high after a transfer to 0x%03h held through a reset", address));
+        return;
+      end
+    end
+    transfers++;
+  endtask
+
   // waits until every reset is released and its window has passed
   task automatic wait_out_of_reset();
     @(negedge reg_clk);
@@ -185,6 +228,7 @@ module tb_reg_host (
     if (in_reset()) begin
       wait_out_of_reset();
     end
+    /* verilator unroll_disable */
     for (int attempt = 0; attempt < 20; attempt++) begin
       transfer(1'b1, address, data, unused, lost);
       if (!lost) begin
@@ -200,6 +244,7 @@ module tb_reg_host (
     if (in_reset()) begin
       wait_out_of_reset();
     end
+    /* verilator unroll_disable */
     for (int attempt = 0; attempt < 20; attempt++) begin
       transfer(1'b0, address, 32'h0, data, lost);
       if (!lost) begin

@@ -115,7 +115,7 @@
       "+test=resets",
       "+test=live_add",
       "+test=jc_reject",
-      "+test=jc_reject_hold"
+      "+test=crossings"
     ]
   },
   "spec": "doc/spec.rst",

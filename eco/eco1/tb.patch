@@ -1,6 +1,6 @@
 --- a/tb/lagos_dmx_tb.sv
 +++ b/tb/lagos_dmx_tb.sv
-@@ -1482,6 +1482,542 @@
+@@ -1550,6 +1550,583 @@
      end
    endtask
  
@@ -24,12 +24,14 @@
 +    int multiframe;
 +    int plan;
 +    mask = '0;
++    /* verilator unroll_disable */
 +    for (int f = first < 0 ? 0 : first; f <= last; f++) begin
 +      multiframe = frame_multiframe(f);
 +      if (multiframe >= MULTIFRAMES) begin
 +        break;
 +      end
 +      plan = plan_of_multiframe[multiframe];
++      /* verilator unroll_disable */
 +      for (int c = 0; c < CLIENT_IDS; c++) begin
 +        if (plan_first[plan][c] >= 0 && plan_first[plan][c] % 20 == frame_omfi(f) && !jc_accepted(c, multiframe)) begin
 +          mask[c] = 1'b1;
@@ -100,7 +102,9 @@
 +
 +  function automatic void jc_reject_plan();
 +    clear_plan(0);
++    /* verilator unroll_disable */
 +    for (int g = 0; g < JC_GROUPS; g++) begin
++      /* verilator unroll_disable */
 +      for (int s = 0; s < SLICES; s++) begin
 +        plan_slot[0][20 * s + group_omfi(g)] = 4 * g + s;
 +      end
@@ -112,8 +116,10 @@
 +    plan_slot[0][57] = 14;
 +    plan_slot[0][25] = 15;
 +    use_plan_from(0, 0);
++    /* verilator unroll_disable */
 +    for (int c = 0; c < CLIENT_IDS; c++) begin
 +      set_cm_from(c, 0, 300 + 37 * c);
++      /* verilator unroll_disable */
 +      for (int m = 0; m < MULTIFRAMES; m++) begin
 +        jc_ii[c][m] = ((c + m) % 3) == 0;
 +        jc_di[c][m] = ((c + m) % 4) == 1;
@@ -125,7 +131,9 @@
 +    jc_bad[15][3] = 1;
 +    set_cm_from(12, 3, 952);
 +    jc_value[13][3] = 953;
++    /* verilator unroll_disable */
 +    for (int c = 0; c < 4 * JC_GROUPS; c++) begin
++      /* verilator unroll_disable */
 +      for (int m = c < 8 ? 4 : 3; m < MULTIFRAMES; m++) begin
 +        case (c % 4)
 +          1: jc_value[c][m] = 953;
@@ -208,6 +216,7 @@
 +    period = core_high_ns + core_low_ns;
 +    low = check_low_ns;
 +    high = check_high_ns;
++    /* verilator unroll_disable */
 +    for (int c = 0; c < CLIENT_IDS; c++) begin
 +      if (clients[c] && found[c] && offset_ns - real'(client_slice(c)) * period < high) begin
 +        high = offset_ns - real'(client_slice(c)) * period;
@@ -294,7 +303,7 @@
 +  // a transfer placed at the given offset into a frame, to within a fraction of a core_clk cycle: the request
 +  // waits for a reg_clk falling edge, and the input of every slice is held back up to seven rx_clk cycles to
 +  // make up the rest. The offset returned is the one reached, from the frame's start as held back.
-+  task automatic placed_transfer(int frame, real offset_ns, bit write, logic [11:0] address, logic [31:0] data,
++  task automatic jc_placed_transfer(int frame, real offset_ns, bit write, logic [11:0] address, logic [31:0] data,
 +                                 output logic [31:0] read_data, output real placed_ns);
 +    real start_ns;
 +    real edge_ns;
@@ -305,6 +314,7 @@
 +      edge_ns += 2.0 * reg_half_ns;
 +    end
 +    hold = int'((edge_ns - start_ns - offset_ns) / (2.0 * rx_half_ns) + 0.5);
++    /* verilator unroll_disable */
 +    for (int s = 0; s < SLICES; s++) begin
 +      source_gap_cycles[s] = hold;
 +    end
@@ -327,7 +337,7 @@
 +    int k;
 +    clients = group_clients(group);
 +    write_register(ADDR_JC_REJECT, {16'h0, clients});
-+    placed_transfer(frame, 0.5 * (check_low_ns + check_high_ns) + 2.0 * (core_high_ns + core_low_ns), 1'b1,
++    jc_placed_transfer(frame, 0.5 * (check_low_ns + check_high_ns) + 2.0 * (core_high_ns + core_low_ns), 1'b1,
 +                    ADDR_JC_REJECT, {16'h0, clients}, held, placed);
 +    narrow_check_time(placed, held[15:0], clients);
 +    read_register(ADDR_JC_REJECT, left);
@@ -359,7 +369,7 @@
 +    logic [31:0] value;
 +    real placed;
 +    write_register(ADDR_ALARM, 32'h4000);
-+    placed_transfer(frame, 0.5 * (alarm_low_ns + alarm_high_ns), 1'b0, ADDR_ALARM, 32'h0, value, placed);
++    jc_placed_transfer(frame, 0.5 * (alarm_low_ns + alarm_high_ns), 1'b0, ADDR_ALARM, 32'h0, value, placed);
 +    if (value[BIT_JC_CRC]) begin
 +      alarm_high_ns = placed;
 +    end else begin
@@ -376,7 +386,7 @@
 +    period = core_high_ns + core_low_ns;
 +    write_register(ADDR_JC_REJECT, {16'h0, group_clients(group)});
 +    expect_register(ADDR_JC_REJECT, {16'h0, group_clients(group)}, 32'h0, "JC_REJECT cleared ahead of the group's check");
-+    placed_transfer(frame, alarm_high_ns + period, 1'b0, ADDR_JC_REJECT, 32'h0, value, placed);
++    jc_placed_transfer(frame, alarm_high_ns + period, 1'b0, ADDR_JC_REJECT, 32'h0, value, placed);
 +    assert ((value[15:0] & group_clients(group)) == group_clients(group))
 +    else begin
 +      $error("JC_REJECT set later than ALARM.JC_CRC: 0x%04h read %0.2f ns into frame %0d, the alarm reads set from %0.2f ns",
@@ -389,6 +399,8 @@
 +    note($sformatf("group %0d: JC_REJECT 0x%04h at %0.1f ns, a cycle after ALARM.JC_CRC reads set", group, value[15:0],
 +                   placed));
 +  endtask
++
++  `include "run_eco1_jc.svh"
 +
 +  // rejections, the write-one-clear rule, set over clear, and the order against ALARM.JC_CRC
 +  task automatic run_jc_reject();
@@ -440,7 +452,9 @@
 +    expect_register(ADDR_JC_REJECT, 32'hFFFF_FFFF, 32'h0, "JC_REJECT after a write of bits 15:0");
 +
 +    // set over clear, on each group in multiframes 4 and 5
++    /* verilator unroll_disable */
 +    for (int m = 4; m < 6; m++) begin
++      /* verilator unroll_disable */
 +      for (int g = 0; g < JC_GROUPS; g++) begin
 +        set_over_clear(g, first_frame_of(m) + group_omfi(g));
 +      end
@@ -454,6 +468,7 @@
 +
 +    // JC_REJECT no later than ALARM.JC_CRC, to the cycle: five reads of ALARM in multiframes 6 and 7 narrow
 +    // the alarm time, and a read of JC_REJECT follows a cycle after it
++    /* verilator unroll_disable */
 +    for (int i = 0; i < 2 * JC_GROUPS; i++) begin
 +      frame = first_frame_of(6 + i / JC_GROUPS) + group_omfi(i % JC_GROUPS);
 +      if (i < 2 * JC_GROUPS - 1) begin
@@ -463,6 +478,10 @@
 +      end
 +    end
 +    note($sformatf("JC_REJECT read %0d times after ALARM.JC_CRC was seen", jc_order_checks));
++
++    // JC takes at a loss of alignment on the same line, then the hold cases on a new line
++    eco1_jc_loss();
++    run_jc_reject_hold();
 +  endtask
 +
 +  // the request rose in the first reg_clk cycle after core_rst_n ended, and was served after the settle time
@@ -479,12 +498,34 @@
 +                   request_ns - u_host.core_release_ns, ack_ns - u_host.core_release_ns));
 +  endtask
 +
++  // the sources start again from frame 0 and the lane monitor forgets its clients, for a second line in one run
++  task automatic restart_line();
++    /* verilator unroll_disable */
++    for (int s = 0; s < SLICES; s++) begin
++      source_run[s] = 0;
++    end
++    wait_ns(10.0);
++    u_source0.rewind();
++    u_source1.rewind();
++    u_source2.rewind();
++    u_source3.rewind();
++    reset_sources();
++    stream_frame = -1;
++    omfi_marks_from = 0;
++    /* verilator unroll_disable */
++    for (int c = 0; c < CLIENT_IDS; c++) begin
++      u_monitor.expect_none(c);
++    end
++  endtask
++
 +  // what keeps JC_REJECT and what clears it
 +  task automatic run_jc_reject_hold();
 +    real skew [4];
 +    logic [31:0] value;
 +    logic [CLIENT_IDS-1:0] rejected;
++    restart_line();
 +    jc_reject_plan();
++    /* verilator unroll_disable */
 +    for (int c = 0; c < 8; c++) begin
 +      set_cm_from(c, 4, 300 + 37 * c);
 +    end
@@ -543,7 +584,7 @@
    // golden tables of the reference model
    logic [127:0] model_keystream [WORDS_PER_FRAME];
    logic [23:0]  model_jc [56];
-@@ -1596,6 +2132,8 @@
+@@ -1695,6 +2272,8 @@
        "omfi": run_omfi();
        "resets": run_resets();
        "live_add": run_live_add();
@@ -562,3 +603,273 @@
    localparam logic [11:0] ADDR_BIP_COUNT     = 12'h008;
    localparam logic [11:0] ADDR_OH_CTRL       = 12'h00C;
    localparam logic [11:0] ADDR_OH_DATA       = 12'h010;
+--- a/tb/run_eco1_jc.svh
++++ b/tb/run_eco1_jc.svh
+@@ -0,0 +1,267 @@
++  // frame starts and core_clk edges
++  int  slice_frame [SLICES];
++  real slice_frame_ns [SLICES];
++  real core_edge_ns = 0.0;
++
++  // in the run jc_reject alone, since a process on every clock edge slows every run
++  for (genvar k = 0; k < SLICES; k++) begin : g_slice_frame
++    initial begin
++      wait (clocks_running);
++      if (test == "jc_reject") begin
++        forever begin
++          @(posedge rx_clk[k]);
++          if (source_frame[k] != slice_frame[k]) begin
++            slice_frame[k] = source_frame[k];
++            slice_frame_ns[k] = $realtime;
++          end
++        end
++      end
++    end
++  end
++
++  initial begin
++    wait (clocks_running);
++    if (test == "jc_reject") begin
++      forever begin
++        @(posedge core_clk);
++        core_edge_ns = $realtime;
++      end
++    end
++  end
++
++  function automatic real core_period();
++    return core_high_ns + core_low_ns;
++  endfunction
++
++  function automatic real core_edge_after(real time_ns);
++    return core_edge_ns + core_period() * ($floor((time_ns - core_edge_ns) / core_period()) + 1.0);
++  endfunction
++
++  // The last slice's frame start paces the JC check. Slice 0's take comes a fixed number of core_clk cycles
++  // after the first edge that follows that frame start, or one cycle later where the edge follows it by less
++  // than a part of a cycle that the receive FIFO's crossing sets. The bench knows this phase but not that part,
++  // so an outcome 3 (slices 0 to 2 set) is taken as a loss in slice 3's take cycle only beside an outcome 4 one
++  // cycle later at no greater phase.
++  localparam int LOSS_ATTEMPTS = 5;
++  localparam int LOSS_SPACING  = JUMP_FRAMES + 4;
++
++  int  loss_count = 0;
++  int  loss_cycles [LOSS_ATTEMPTS];
++  real loss_phase [LOSS_ATTEMPTS];
++  int  loss_outcome [LOSS_ATTEMPTS];
++  int  loss_pair = -1;
++
++  // cycles from that edge to the middle of the cycle in which rx_rst_n falls: the other half of a pair where
++  // the phase allows, else a step from the last outcome
++  function automatic int next_loss_cycles(real phase, int first_guess, bit phase_falls);
++    int pick;
++    int target;
++    int last;
++    pick = -1;
++    /* verilator unroll_disable */
++    for (int i = 0; i < loss_count; i++) begin
++      if (loss_outcome[i] == 3 && phase <= loss_phase[i] && (pick < 0 || loss_cycles[i] > loss_cycles[pick])) begin
++        pick = i;
++      end
++    end
++    if (pick >= 0) begin
++      return loss_cycles[pick] + 1;
++    end
++    /* verilator unroll_disable */
++    for (int i = 0; i < loss_count; i++) begin
++      if (loss_outcome[i] == 4 && phase >= loss_phase[i] && (pick < 0 || loss_cycles[i] < loss_cycles[pick])) begin
++        pick = i;
++      end
++    end
++    if (pick >= 0) begin
++      return loss_cycles[pick] - 1;
++    end
++    target = phase_falls ? 3 : 4;
++    if (loss_count == 0) begin
++      return first_guess + target - 2;
++    end
++    last = loss_count - 1;
++    case (loss_outcome[last])
++      0: return loss_cycles[last] + 3;
++      4: return loss_cycles[last] - 1;
++      default: return loss_cycles[last] + target - loss_outcome[last];
++    endcase
++  endfunction
++
++  // a 3 whose loss fell in slice 3's take cycle, shown by a 4 one cycle later at no greater phase
++  function automatic int confirmed_pair();
++    /* verilator unroll_disable */
++    for (int a = 0; a < loss_count; a++) begin
++      /* verilator unroll_disable */
++      for (int b = 0; b < loss_count; b++) begin
++        if (loss_outcome[a] == 3 && loss_outcome[b] == 4 && loss_cycles[b] == loss_cycles[a] + 1 &&
++            loss_phase[b] <= loss_phase[a]) begin
++          return a;
++        end
++      end
++    end
++    return -1;
++  endfunction
++
++  // first and last frame starts
++  task automatic slices_in_frame(int frame, output int first, output int last, output int second_last);
++    bit waiting;
++    do begin
++      @(negedge core_clk);
++      waiting = 0;
++      /* verilator unroll_disable */
++      for (int s = 0; s < SLICES; s++) begin
++        if (slice_frame[s] < frame) begin
++          waiting = 1;
++        end
++      end
++    end while (waiting);
++    first = 0;
++    last = 0;
++    /* verilator unroll_disable */
++    for (int s = 0; s < SLICES; s++) begin
++      if (slice_frame[s] != frame) begin
++        fail($sformatf("slice %0d is at frame %0d while the others start frame %0d", s, slice_frame[s], frame));
++      end
++      if (slice_frame_ns[s] < slice_frame_ns[first]) begin
++        first = s;
++      end
++      if (slice_frame_ns[s] > slice_frame_ns[last]) begin
++        last = s;
++      end
++    end
++    second_last = first;
++    /* verilator unroll_disable */
++    for (int s = 0; s < SLICES; s++) begin
++      if (s != last && slice_frame_ns[s] > slice_frame_ns[second_last]) begin
++        second_last = s;
++      end
++    end
++  endtask
++
++  // rx_rst_n of the first slice onto group 0's JC check
++  task automatic loss_attempt(int frame, int first_guess, bit phase_falls);
++    int first;
++    int last;
++    int second_last;
++    real start_ns;
++    real edge_ns;
++    real phase;
++    real assert_ns;
++    int cycles;
++    int outcome;
++    logic [31:0] rejected;
++    logic [31:0] alarm;
++    logic [3:0] bits;
++
++    if (frame_omfi(frame) != group_omfi(0)) begin
++      fail($sformatf("loss attempt in frame %0d at OMFI %0d, not group 0's OMFI %0d", frame, frame_omfi(frame),
++                     group_omfi(0)));
++    end
++    slices_in_frame(frame, first, last, second_last);
++    start_ns = slice_frame_ns[last];
++    edge_ns = core_edge_after(start_ns);
++    phase = edge_ns - start_ns;
++    cycles = next_loss_cycles(phase, first_guess, phase_falls);
++    assert_ns = edge_ns + (real'(cycles) + 0.5) * core_period();
++    void'(jump_to_mfas0(0));
++    if (assert_ns < $realtime + 1.0) begin
++      fail($sformatf("loss attempt in frame %0d: rx_rst_n due at %0.3f ns, already past", frame, assert_ns));
++      return;
++    end
++    #(assert_ns - $realtime);
++    pulse_rx_reset(first, RX_RESET_NS);
++    wait_ns(200.0);
++
++    // outcome: slices taken before the loss
++    read_register(ADDR_JC_REJECT, rejected);
++    read_register(ADDR_ALARM, alarm);
++    bits = rejected[3:0];
++    outcome = -1;
++    case (bits)
++      4'b0000: outcome = 0;
++      4'b0001: outcome = 1;
++      4'b0011: outcome = 2;
++      4'b0111: outcome = 3;
++      4'b1111: outcome = 4;
++      default: outcome = -1;
++    endcase
++    if (rejected[31:4] != 28'h0 || outcome < 0) begin
++      fail($sformatf("loss in frame %0d: JC_REJECT reads 0x%08h, expected clients 0 to k-1 of slices 0 to k-1", frame,
++                     rejected));
++    end else if (outcome == 4 && !alarm[BIT_JC_CRC]) begin
++      fail($sformatf("loss in frame %0d: JC_REJECT 0x%04h without ALARM.JC_CRC, client 3's JC set taken in the cycle of the loss set its bit",
++                     frame, rejected[15:0]));
++    end else if (outcome < 4 && alarm[BIT_JC_CRC]) begin
++      fail($sformatf("loss in frame %0d: ALARM.JC_CRC set with JC_REJECT 0x%04h, the round went on after the loss",
++                     frame, rejected[15:0]));
++    end
++    if (!alarm[BIT_REALIGN]) begin
++      fail($sformatf("loss in frame %0d: ALARM 0x%08h without REALIGN after rx_rst_n%0d", frame, alarm, first));
++    end
++    note($sformatf("loss in frame %0d, rx_rst_n%0d %0d cycles after the edge %0.3f ns past slice %0d's frame start: JC_REJECT 0x%04h, ALARM.JC_CRC %0d",
++                   frame, first, cycles, phase, last, rejected[15:0], alarm[BIT_JC_CRC]));
++    if (loss_count < LOSS_ATTEMPTS) begin
++      loss_cycles[loss_count] = cycles;
++      loss_phase[loss_count] = phase;
++      loss_outcome[loss_count] = outcome < 0 ? 0 : outcome;
++      loss_count++;
++    end
++    write_register(ADDR_JC_REJECT, 32'h0000_FFFF);
++    write_register(ADDR_ALARM, 32'hFFFF_FFFF);
++  endtask
++
++  // JC takes at a loss of alignment
++  task automatic eco1_jc_loss();
++    int frame;
++    int first;
++    int last;
++    int second_last;
++    int first_guess;
++    real shift;
++    bit phase_falls;
++    int errors;
++
++    loss_count = 0;
++    loss_pair = -1;
++    allow_gaps(clients_on_line);
++    write_register(ADDR_JC_REJECT, 32'h0000_FFFF);
++    write_register(ADDR_ALARM, 32'hFFFF_FFFF);
++
++    // the last slice four words clear of the others, so that it alone paces the check
++    slices_in_frame(newest_frame(), first, last, second_last);
++    if (slice_frame_ns[last] - slice_frame_ns[second_last] < 8.0 * rx_half_ns) begin
++      source_gap_cycles[last] = 4;
++      note($sformatf("slice %0d held back four words behind slice %0d", last, second_last));
++    end
++
++    // rx_rst_n about 578 ns after the edge meets slice 2's take. Each attempt moves the phase by what the
++    // frames between attempts leave of a core_clk cycle.
++    first_guess = int'(578.0 / core_period() - 0.5);
++    shift = real'(LOSS_SPACING * WORDS_PER_FRAME) * 2.0 * rx_half_ns;
++    shift = shift - core_period() * $floor(shift / core_period());
++    phase_falls = shift < 0.5 * core_period();
++    frame = first_frame_of(frame_multiframe(newest_frame()) + 1) + group_omfi(0);
++
++    errors = error_count;
++    /* verilator unroll_disable */
++    for (int i = 0; i < LOSS_ATTEMPTS && loss_pair < 0 && error_count == errors; i++) begin
++      if (i > 0) begin
++        wait_frame(frame - 2);
++        wait_aligned($sformatf("alignment after loss attempt %0d", i), 4);
++      end
++      loss_attempt(frame, first_guess, phase_falls);
++      loss_pair = confirmed_pair();
++      frame += LOSS_SPACING;
++    end
++    if (error_count != errors) begin
++      return;
++    end
++    if (loss_pair < 0) begin
++      fail($sformatf("slice 3's JC take was not brought into the cycle of a loss of alignment in %0d attempts",
++                     loss_count));
++    end else begin
++      note($sformatf("loss of alignment in the cycle of slice 3's take: no bit for client 3 and no ALARM.JC_CRC, clients 0 to 2 set (%0d attempts)",
++                     loss_count));
++    end
++  endtask
