@@ -2,6 +2,7 @@ name,figure,value
 lagos_dmx,bench_cycles,87038
 lagos_dmx,bench_latency_cycles,9
 lagos_dmx,bench_line_gbps,435.4
+lagos_dmx,bench_port_latency_ns,21.641
 lagos_dmx,cell_area_um2,5219.87
 lagos_dmx,core_area_um2,34480
 lagos_dmx,die_area_um2,35299.9
@@ -18,6 +19,7 @@ lagos_dmx,wire_length_um,220258
 lagos_dmx_eco1,bench_cycles,87038
 lagos_dmx_eco1,bench_latency_cycles,9
 lagos_dmx_eco1,bench_line_gbps,435.4
+lagos_dmx_eco1,bench_port_latency_ns,21.641
 lagos_dmx_eco1,cell_area_um2,5239.59
 lagos_dmx_eco1,core_area_um2,34480
 lagos_dmx_eco1,die_area_um2,35299.9
@@ -34,6 +36,7 @@ lagos_dmx_eco1,wire_length_um,223211
 lagos_slice,bench_cycles,87038
 lagos_slice,bench_latency_cycles,9
 lagos_slice,bench_line_gbps,435.4
+lagos_slice,bench_port_latency_ns,21.641
 lagos_slice,cell_area_um2,2429.6
 lagos_slice,core_area_um2,3791.21
 lagos_slice,die_area_um2,4112.78
