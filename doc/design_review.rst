@@ -8,7 +8,10 @@ specification while the RTL was written. L1 and L2 come from a later change of
 the architecture (the west port-buffer strip, budgets from the mean clock
 arrival and die area goals), checked the same way. E1 to E4 come from the plan
 of ECO 1 (JC_REJECT, release 1.1), checked against release 1.0's RTL and its
-routed top.
+routed top. E5, E6 and V1 to V9 come from the test work of release 1.2, in
+which the bench took over cases that had rested on the RTL alone. V1 to V5
+are cases that no run drove before, and V6 to V9 are faults of the released
+RTL or of the specification that the new runs found.
 
 A serious fault delivers wrong client data, loses a transfer or misses a
 target of the specification. A moderate one gives wrong data only to a client
@@ -289,3 +292,120 @@ that software is adding. Bench runs are named by their ``+test`` argument.
      - ``equiv``, ``rtl`` and ``structure`` in the ECO's sign-off run, and
        ``make eco1-equiv``
      - holds in run C2
+   * - E5
+     - A JC set taken in the cycle of a lost frame start is blocked in
+       release 1.0 and raises no ALARM.JC_CRC. No run brought a take into
+       that cycle, so a set path without release 1.0's guard (demapper
+       reset, lost frame start, new JC round) passed every run, and it would
+       set a bit that no alarm reports.
+     - moderate
+     - The set keeps the guard. Of its three terms only the lost frame start
+       can meet a take from the ports ("LAGOS-DMX specification", section
+       "ECO 1: JC rejection per client"), and the bench times a loss of
+       alignment onto the cycles of a round.
+     - ``test=jc_reject`` (``rx_rst_n<k>`` of an in-service slice timed to the
+       ``core_clk`` cycle onto a round of four rejected clients, until the
+       loss falls in slice 3's take cycle, beside a loss one cycle later that
+       sets all four bits with ALARM.JC_CRC)
+     - test passes; the set path without the guard fails it
+   * - E6
+     - The equivalence self-test's wrong edit set client 3's flag from client
+       4's rejection, a difference that reaches a port only after a JC
+       rejection behind an alignment. The checker gave no answer after 11
+       minutes, which the self-test took as the expected failure, so a
+       checker that never answers would also have passed it.
+     - moderate
+     - The wrong edit takes read data bit 15 from its register's inverted
+       output, which the port shows from reset on, and the self-test passes
+       only on "not equal".
+     - ``make eco1-equiv-selftest``
+     - holds: not equal on ``reg_rdata[15]``
+   * - V1
+     - The latency check counted from the deskew read with the shortest wait
+       assumed, so a fault in the partition's share or the clock crossing, or
+       a wait that the stamps leave out, would not show.
+     - moderate
+     - Every run also measures the last slice's words from ``rx_data<k>`` to
+       the lane, and the specification states the partition's share (8
+       ``rx_clk`` cycles) and the crossing's (3 to 4 ``core_clk`` cycles).
+     - every bench run (``port_latency_ns``, top share at most 10 cycles)
+     - holds: top share 9 cycles in every run, equal to ``latency_cycles``
+   * - V2
+     - No run stopped ``rx_clk<k>``. A slice out of service with its clock
+       stopped, and a clock that stops in service, were specified by
+       neither document.
+     - moderate
+     - "Stopped receive clock" in the specification, and the order that
+       software keeps in "Service and datapath".
+     - ``test=crossings`` (rx_stop)
+     - passes; see V6 and V7
+   * - V3
+     - The resets were not stepped over the cycles of a slice FIFO transfer
+       or of the snapshot's toggles, and no run started them from random
+       flop and memory contents.
+     - moderate
+     - Runs that step each reset over every half cycle of a transfer on two
+       slices of different phase and over every cycle of the toggles, and
+       the reset run from three random starts.
+     - ``test=crossings`` (fifo_resets, snapshot_resets), ``make
+       own-random-start``
+     - passes
+   * - V4
+     - A register request held high through ``reg_rst_n`` or ``core_rst_n``
+       was described but not driven.
+     - moderate
+     - A run holds a BIP_COUNT read and an OH_CTRL write through each reset.
+     - ``test=crossings`` (held_request)
+     - passes
+   * - V5
+     - Six rows of "Concurrent requests" rested on the RTL alone (an ALARM
+       clear in the raise cycle, OH_CTRL while BUSY, ENABLE in a mark's
+       cycle, SLOTMAP of an active client, a write within a service
+       sequence, ALARM_FRAMES with traffic), and the FIFO-full case had no
+       check.
+     - moderate
+     - A run drives each row, and every run checks at the ports that each
+       ``rx_clk<k>`` period is longer than the ``core_clk`` period.
+     - ``test=crossings`` (concurrency), every run
+     - passes. A write within a service sequence needs ``reg_clk`` above
+       its specified rate, so it cannot occur at the specified clocks.
+   * - V6
+     - A slice whose ``rx_clk<k>`` stops in service and that leaves and
+       returns while stopped is never reset, since the hold reaches the
+       receive side only on its clock. Its FIFO write side keeps its pointer
+       while the read side is reset, so up to 15 stale words can enter the
+       deskew when it returns.
+     - serious
+     - Open in the RTL. The specification requires ``rx_rst_n<k>`` with the
+       clock running before such a slice returns to service. A fix in the
+       RTL would hold the FIFO read side in reset until the write side has
+       seen a reset on its running clock.
+     - ``test=crossings`` (rx_stop, the order not kept)
+     - listed; no stale word was seen at the ports
+   * - V7
+     - A receive clock that stops in service does not show in STATUS. The
+       slice keeps OOF 0 and RX_RESET 0, and software sees DESKEW_OVERFLOW
+       and REALIGN once and ALIGNED clear.
+     - moderate
+     - Open in the RTL, stated in the specification.
+     - ``test=crossings`` (rx_stop)
+     - listed
+   * - V8
+     - After ``core_rst_n``, SLICE reads 0, so BUSY shows only slice 0. For
+       another slice whose acknowledge was left at 1, a write to OH_CTRL
+       within about 2 frames completes at once with BUSY 0 and the older
+       snapshot.
+     - moderate
+     - Open in the RTL, stated in the interface ("Concurrent requests").
+     - none for another slice; slice 0 in ``test=crossings``
+       (snapshot_resets)
+     - listed
+   * - V9
+     - BUSY of a slice whose receive clock is stopped is the request toggle
+       against a constant, so it changes with each OH_CTRL write and never
+       clears on its own.
+     - moderate
+     - Open in the RTL, stated in the specification. Software does not
+       request a snapshot of a slice out of service.
+     - ``test=crossings`` (rx_stop)
+     - listed

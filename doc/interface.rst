@@ -345,6 +345,14 @@ gate closes 16 ``core_clk`` cycles after it leaves service. A slice that
 returns to service is released from reset 16 cycles after the write and
 starts framing from OOF.
 
+The hold reaches a slice's receive side only while its ``rx_clk<k>`` runs.
+A slice whose clock stopped while it was in service, or has not run since the
+last reset, is returned to service only after its clock runs again and
+``rx_rst_n<k>`` has been asserted for its minimum length with the clock
+running ("LAGOS-DMX specification", section "Stopped receive clock"). The
+clock of a slice out of service may stop once RX_RESET reads 1 for it after it
+has left.
+
 The datapath (deskew, crossbar and demapper) is in service while DP_ENABLE
 is 1. Setting DP_ENABLE releases the datapath from reset 17 ``core_clk``
 cycles after the write and starts a new alignment. Clearing DP_ENABLE stops
@@ -421,6 +429,16 @@ Every run of the top's bench measures the latency of each word on the lanes,
 with the wait left out, and prints the largest as the figure
 ``latency_cycles``. The run fails above 10 cycles.
 
+Measured from the ports, a word of the last slice is on ``cl_data<j>`` 20.70
+to 21.64 ns after the ``rx_clk<k>`` edge that samples the port word holding
+its first byte: 8 ``rx_clk<k>`` cycles to the slice FIFO, 3 to 4 ``core_clk``
+cycles of clock crossing up to T0, and the 9 cycles above. Each cycle with
+``rx_valid<k>`` low before the port word that follows the first byte's adds
+one ``rx_clk<k>`` cycle. Every run of the top's bench prints the largest of
+these latencies as the figure ``port_latency_ns``, derives the cycles from T0
+to the lane of each such word, and fails above 10 ("LAGOS-DMX specification",
+section "Latency from the ports").
+
 Resets
 ------
 
@@ -436,23 +454,26 @@ asserted, the ports behind it refuse transfers: ``reg_ack`` stays low,
 reset          what it does alone                                              bench
 =============  ==============================================================  ======================
 rx_rst_n<k>    Slice k's receive side and FIFO are cleared and its words are   ``resets``,
-               dropped. If slice k is in service, reading stops within a few   ``service`` (slice
-               ``core_clk`` cycles, ALIGNED clears, REALIGN is set and every   out of service)
-               client is squelched. STATUS shows the slice in reset and OOF.
-               After the release the slice frames again, and a new alignment
-               follows at the next multiframe start that all slices share.
+               dropped. If slice k is in service, reading stops within a few   ``service`` (slice out
+               ``core_clk`` cycles, ALIGNED clears, REALIGN is set and every   of service),
+               client is squelched. STATUS shows the slice in reset and OOF.   ``crossings``
+               After the release the slice frames again, and a new alignment   (fifo_resets,
+               follows at the next multiframe start that all slices share.     snapshot_resets)
                For a slice out of service the top sees no change. Registers,
-               the other slices and the register port are not affected.
-core_rst_n     Every ``core_clk`` register of both levels is cleared: the      ``resets``
-               register block with all configuration, the alignment, the
-               client state, the lanes and the FIFO write sides, and the
-               register port's handshake on both clocks. ``cl_valid<j>``,
-               ``cl_id<j>`` and ``cl_data<j>`` are 0 from the fourth
+               the other slices and the register port are not affected. The
+               reset acts only while ``rx_clk<k>`` runs, and an assertion
+               while the clock is stopped is lost.
+core_rst_n     Every ``core_clk`` register of both levels is cleared: the      ``resets``,
+               register block with all configuration, the alignment, the       ``crossings``
+               client state, the lanes and the FIFO write sides, and the       (fifo_resets,
+               register port's handshake on both clocks. ``cl_valid<j>``,      snapshot_resets,
+               ``cl_id<j>`` and ``cl_data<j>`` are 0 from the fourth           held_request)
                ``core_clk`` edge after assertion. The receive sides keep
                their framing state. After the release every register holds
                its reset value, so the datapath is out of service.
-reg_rst_n      The register port on ``reg_clk`` and its handshake on the core  ``resets``
-               side are cleared. Registers and traffic are not affected.
+reg_rst_n      The register port on ``reg_clk`` and its handshake on the core  ``resets``,
+               side are cleared. Registers and traffic are not affected.       ``crossings``
+                                                                               (held_request)
 =============  ==============================================================  ======================
 
 The minimum assertion of each reset covers the synchronizers, gates and
@@ -486,6 +507,17 @@ The bench runs the resets at these lengths alone and together, from an
 unknown start state with every service setting (the four-state run), in
 mid-traffic, with an access in the first cycle after each reset ends, and
 over every half ``reg_clk`` cycle of a register transfer (run ``resets``).
+The run ``resets`` also starts from random flop and memory contents with
+three seeds, among the project's own checks. The run ``crossings`` steps
+``rx_rst_n<k>`` and ``core_rst_n`` over every half cycle of a slice FIFO
+transfer on two slices of different phase and over every cycle of the
+overhead snapshot's toggles, and holds a register request through
+``reg_rst_n`` and ``core_rst_n``.
+
+OOF, LOF and LOM of a slice whose ``rx_clk<k>`` is stopped, or has not run
+since the last reset, keep the value that they had, so STATUS and ALARM do
+not show the reset for that slice, and an ALARM bit held at 1 cannot be
+cleared. Software ignores them for a slice out of service.
 
 Concurrent requests
 -------------------
@@ -500,9 +532,15 @@ Register block and core-side updates
 ========================================  ====================================================  ======================
 case                                      outcome                                               bench
 ========================================  ====================================================  ======================
-ALARM written with 1 in the cycle in      The bit stays set. A bit whose condition lasts        ``regs`` for a lasting
-which its alarm is raised                 (OOF, LOF, LOM) is raised in every cycle, so it       condition. The same
-                                          cannot be cleared while the condition holds.          cycle is not tested.
+ALARM written with 1 in the cycle in      The bit stays set. A bit whose condition lasts (OOF,  ``regs`` for a lasting
+which its alarm is raised                 LOF, LOM) is raised in every cycle, so it cannot be   condition.
+                                          cleared while the condition holds.                    ``crossings``
+                                                                                                (concurrency) sweeps a
+                                                                                                clear of JC_CRC across
+                                                                                                its raise and tells
+                                                                                                the writes before, in
+                                                                                                and after the raise
+                                                                                                cycle apart.
 BIP_COUNT read in the cycle of an         The read returns the count before the increment,      ``regs`` (reads while
 increment                                 and the counter restarts from that increment, so no   errors are counted,
                                           error is lost or counted twice.                       sums checked)
@@ -511,13 +549,13 @@ MSI while they change                     ``core_clk`` cycle. In CLIENT_STATUS, 
                                           CM_VALID change together at an OMFI 0 mark, and II
                                           and DI when the JC is accepted, a multiframe
                                           earlier.
-OH_CTRL written while BUSY is 1           For the same slice, the request toggles back: either  not tested
-                                          no new snapshot is taken and BUSY clears with the
-                                          older snapshot in OH_DATA, or a further snapshot
-                                          follows. For another slice, BUSY and OH_DATA follow
-                                          the new slice and the first request completes on
-                                          its own. Software writes OH_CTRL only while BUSY
-                                          is 0.
+OH_CTRL written while BUSY is 1           For the same slice, the request toggles back: either  ``crossings``
+                                          no new snapshot is taken and BUSY clears with the     (concurrency): the
+                                          older snapshot in OH_DATA, or a further snapshot      same slice at once and
+                                          follows. For another slice, BUSY and OH_DATA follow   just before its
+                                          the new slice and the first request completes on its  serving frame start,
+                                          own. Software writes OH_CTRL only while BUSY is 0.    both outcomes seen,
+                                                                                                and another slice
 JC_REJECT written with 1 in the cycle     The bit stays set: a set in the clearing cycle wins,  ``jc_reject``, a clear
 in which the demapper sets it             as in ALARM. Bits of the write that no rejection      timed onto each cycle
                                           sets in that cycle are cleared.                       of a group's JC check
@@ -525,16 +563,23 @@ JC_REJECT against ALARM.JC_CRC            The bit is set 2 to 5 ``core_clk`` cyc
                                           ALARM.JC_CRC, so a read of JC_REJECT after ALARM      timed across the alarm
                                           shows JC_CRC finds the client. Clearing either        time), and a check in
                                           register leaves the other.                            every run
-JC_REJECT accessed in the first cycle     All flags are 0 from the reset, a read returns 0 and  ``jc_reject_hold``
-after ``core_rst_n`` ends                 a write clears nothing; a rejection after the reset
-                                          sets its bit as usual.
-ALARM_FRAMES written while the slices     Each partition takes the field through a              ``regs`` writes it
-count OOF or the multiframe lock          synchronizer without a handshake, so for one          before traffic only.
-                                          ``rx_clk`` cycle it can compare against a mix of      With traffic it is not
-                                          old and new bits. LOF or LOM of a slice can then be   tested.
-                                          set or cleared once, early. Software writes
-                                          ALARM_FRAMES while no slice is counting towards LOF
-                                          or LOM, or reads STATUS again after the write.
+JC_REJECT accessed in the first cycle     All flags are 0 from the reset, a read returns 0 and  ``jc_reject``, its
+after ``core_rst_n`` ends                 a write clears nothing; a rejection after the reset   last part (``+test=jc_
+                                          sets its bit as usual.                                reject_hold`` runs it
+                                                                                                alone)
+A JC set taken in the cycle in which      The take sets no JC_REJECT bit and raises no          ``jc_reject``:
+alignment is lost                         ALARM.JC_CRC. Rejections taken in the earlier cycles  ``rx_rst_n<k>`` timed
+                                          of that round keep their bits without ALARM.JC_CRC,   onto each cycle of a
+                                          so four rejected slices set all four bits only        round of four rejected
+                                          together with the alarm.                              clients
+ALARM_FRAMES written while the slices     Each partition takes the field through a              ``regs`` before
+count OOF or the multiframe lock          synchronizer without a handshake, so for one          traffic. ``crossings``
+                                          ``rx_clk`` cycle it can compare against a mix of old  (concurrency) writes
+                                          and new bits. LOF or LOM of a slice can then be set   it while LOM and LOF
+                                          or cleared once, early. Software writes ALARM_FRAMES  are counted and bounds
+                                          while no slice is counting towards LOF or LOM, or     the change. The mix of
+                                          reads STATUS again after the write.                   bits does not arise in
+                                                                                                RTL simulation.
 ========================================  ====================================================  ======================
 
 Configuration and the stream
@@ -544,22 +589,31 @@ Configuration and the stream
 case                                      outcome                                               bench
 ========================================  ====================================================  ======================
 ENABLE written near an OMFI 0 mark        A write performed before the mark's ``core_clk``      ``live_add`` between
-                                          cycle takes effect at that mark. A write in that      marks. The same cycle
-                                          cycle or later takes effect at the next mark, one     is not tested.
-                                          multiframe (23.25 us) later.
+                                          cycle takes effect at that mark. A write in that      marks. ``crossings``
+                                          cycle or later takes effect at the next mark, one     (concurrency) writes
+                                          multiframe (23.25 us) later.                          it in the mark's
+                                                                                                cycle, timed from the
+                                                                                                JC_CRC raise, and the
+                                                                                                client starts at the
+                                                                                                next mark.
 SLOTMAP written where neither the old     Free. The entry takes effect for the next word of     ``live_add``, ``regs``
 nor the new entry names an active client  that slot at the crossbar, and no active client is
                                           affected.
-SLOTMAP written where the old or the new  The new entry steers the slot's words from the next   not tested
-entry names an active client              word on, and the JC may be taken from another slot.
-                                          The data of the clients named in the two entries
-                                          are not defined for the rest of that multiframe.
-                                          Other clients are not affected.
+SLOTMAP written where the old or the new  The new entry steers the slot's words from the next   ``crossings``
+entry names an active client              word on, and the JC may be taken from another slot.   (concurrency): a slot
+                                          The data of the clients named in the two entries are  moved between two
+                                          not defined for the rest of that multiframe. Other    active clients and a
+                                          clients are not affected.                             slot cleared. The
+                                                                                                three clients restart
+                                                                                                at the next multiframe
+                                                                                                and nine others stay
+                                                                                                intact.
 SERVICE or DP_ENABLE written while a      The sequence in progress (16 cycles of leaving or     ``service``, ``omfi``
 previous change is still in sequence      entering service, or the datapath's 32-cycle drain    with time between
-                                          and reset) completes, and the new value is then       writes. A write within
-                                          followed.                                             a sequence is not
-                                                                                                tested.
+                                          and reset) completes, and the new value is then       writes. ``crossings``
+                                          followed. At the specified clocks two register        (concurrency) with
+                                          writes lie at least about 59 ``core_clk`` cycles      ``reg_clk`` raised to
+                                          apart, so this cannot occur.                          2 GHz, each way.
 ========================================  ====================================================  ======================
 
 Resets and transfers
@@ -574,20 +628,66 @@ transfer                                  access cycle came before the reset rea
                                           after the reset is served again.                      repeated and read back
 ``core_rst_n`` during a register          As above, and every register takes its reset value,   ``resets``, swept as
 transfer                                  so a write performed before the reset is lost.        above
-A request held high through a reset       The access can be performed twice. A BIP_COUNT read   not tested
-that cut it off                           can then clear the counter without returning it, and
-                                          an OH_CTRL write can withdraw its own request.
+A request held high through a reset that  The access can be performed twice. A BIP_COUNT read   ``crossings``
+cut it off                                can then clear the counter without returning it, and  (held_request): a
+                                          an OH_CTRL write can withdraw its own request.        BIP_COUNT read and an
+                                          Through ``core_rst_n`` the reset clears the request   OH_CTRL write through
+                                          and the second access raises it again, so where the   ``reg_rst_n``, OH_CTRL
+                                          slice's acknowledge is still 1, BUSY reads 0 at once  and ALARM_FRAMES
+                                          and OH_DATA keeps the older snapshot.                 writes through
+                                                                                                ``core_rst_n``
 A request in the first cycle after a      Served once the settle time has passed.               ``resets``
 reset ends
-``rx_rst_n<k>`` during traffic, in any    The slice's words stop at the reset. The FIFO read    ``resets``, four-state
-cycle of a FIFO transfer                  side stays empty until the write side's reset has     run, not swept cycle
-                                          crossed, so no stale word leaves it.                  by cycle
-``rx_rst_n<k>`` or ``core_rst_n`` while   ``rx_rst_n<k>`` clears the slice's acknowledge, and   not tested
-a snapshot is pending or taken            ``core_rst_n`` the request. Where they then differ,
-                                          BUSY reads 1 until the slice, in frame, takes a new
-                                          snapshot on its own within about 2 frames.
+``rx_rst_n<k>`` or ``core_rst_n`` during  The slice's words stop at the reset. The FIFO read    ``resets``, four-state
+traffic, in any cycle of a FIFO transfer  side stays empty until the write side's reset has     run, random-start run,
+                                          crossed, so no stale word leaves it.                  ``crossings``
+                                                                                                (fifo_resets): each
+                                                                                                reset swept over every
+                                                                                                gap between
+                                                                                                ``rx_clk<k>`` and
+                                                                                                ``core_clk`` edges of
+                                                                                                a transfer, on two
+                                                                                                slices of different
+                                                                                                phase
+``rx_rst_n<k>`` or ``core_rst_n`` while   ``rx_rst_n<k>`` clears the slice's acknowledge, and   ``crossings``
+a snapshot is pending or taken            ``core_rst_n`` the request. Where they then differ,   (snapshot_resets):
+                                          BUSY reads 1 until the slice, in frame, takes a new   each reset landing on
+                                          snapshot on its own within about 2 frames. SLICE      each edge of the
+                                          reads 0 after ``core_rst_n``, so BUSY does not show   request and
+                                          such a difference on another slice, and a write to    acknowledge toggles of
+                                          OH_CTRL for that slice within those 2 frames          slice 0. The case of
+                                          completes at once with the older snapshot.            another slice is not
+                                                                                                driven.
 DP_ENABLE cleared during traffic          Every ``cl_valid<j>`` is low by the time ``reg_ack``  ``service``, ``omfi``,
                                           of the write rises, and the clients are squelched.    ``gmp``
+========================================  ====================================================  ======================
+
+Stopped receive clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+========================================  ====================================================  ======================
+case                                      outcome                                               bench
+========================================  ====================================================  ======================
+``rx_clk<k>`` of a slice out of service   Traffic, alarms, counters and registers of the        ``crossings``
+stopped from before the resets            slices in service are as with every clock running,    (rx_stop), OTUC2 and
+                                          and every access completes in its usual time. A       OTUC3
+                                          write to OH_CTRL for the stopped slice completes,
+                                          and BUSY then changes with each such write.
+``rx_clk<k>`` stopped after the slice     The slice restarts from OOF and frames within 2       ``crossings``
+left service, running again before it     frames, a pending snapshot is served, and the         (rx_stop)
+returns                                   datapath realigns at the next common multiframe
+                                          start.
+``rx_clk<k>`` stopped in service, the     The order is outside the rule of "Service and         ``crossings``
+slice returned before its clock runs, no  datapath". The slice is not reset, keeps its frame    (rx_stop). No stale
+``rx_rst_n<k>``                           position, enters OOF 4 to 5 frame periods after the   word was seen at the
+                                          restart and then realigns. Up to 15 stale FIFO words  ports.
+                                          can enter the deskew.
+``rx_clk<k>`` stopped in service for a    DESKEW_OVERFLOW and REALIGN are set and ALIGNED       ``crossings``
+few frames                                clears within 300 ns, and STATUS keeps the slice's    (rx_stop)
+                                          last state. After the restart the slice enters OOF
+                                          within 4 to 5 frame periods and frames again within
+                                          2, the datapath realigns and the clients restart. No
+                                          corrupt word reaches a lane.
 ========================================  ====================================================  ======================
 
 Deskew and FIFO resources
@@ -600,10 +700,14 @@ SRAM write and read of one address        Cannot occur. A word is read at least 
                                           after it is written, and a fill above 254 words       raises
                                           stops reading before a write reaches the read         DESKEW_OVERFLOW)
                                           address.
-Slice FIFO full                           Cannot occur while ``core_clk`` is faster than        not tested
-                                          ``rx_clk<k>``. A word that found it full would be
-                                          dropped, not overwritten, and the next frame start
-                                          check would start a new alignment.
+Slice FIFO full                           Cannot occur while ``core_clk`` is faster than        Every run asserts at
+                                          ``rx_clk<k>``. A word that found it full would be     the ports that each
+                                          dropped, not overwritten, and the next frame start    ``rx_clk<k>`` period
+                                          check would start a new alignment.                    is longer than the
+                                                                                                ``core_clk`` period. A
+                                                                                                dropped word would
+                                                                                                also fail the run's
+                                                                                                lane checks.
 ========================================  ====================================================  ======================
 
 Partition ``lagos_slice``

@@ -107,6 +107,46 @@ partition's root gate on ``rx_clk``. Enable registers reset to open. An
 assertion in the clock control checks that the gate of a slice out of
 service closes.
 
+Stopped receive clock
+~~~~~~~~~~~~~~~~~~~~~
+
+Every receive-side flop of a partition, its reset synchronizers and the
+synchronizer of ``cf_hold`` run on ``rx_clk<k>``. While that clock is stopped
+the receive side keeps its state, and neither a reset nor the hold reaches it.
+The core side keeps running, and the register port never waits on a receive
+clock, so every register access completes in its usual time.
+
+A slice out of service is held on the core side by ``cf_hold`` alone. Its
+FIFO read side stays in reset and the deskew ignores its words, so its SKEW,
+BIP_COUNT and words read 0, and the slices in service run as with every clock
+running. Its OOF, LOF and LOM bits in STATUS and ALARM, its BUSY and its
+OH_DATA come from the stopped side and are not defined. A write to OH_CTRL
+for it completes, and BUSY then changes with each such write and clears only
+once the slice is in service, clocked and in frame.
+
+A slice that leaves service while its clock runs is reset by the hold on both
+clocks. Its clock may then stop, and must run again before SERVICE returns
+the slice. The slice then restarts from OOF, frames within 2 frames, and the
+datapath aligns at the next multiframe start that all slices share.
+
+The hold reaches the receive side only while ``rx_clk<k>`` runs. A slice
+whose clock stopped while it was in service, or has not run since the last
+``core_rst_n`` or ``rx_rst_n<k>``, is returned to service only after its clock
+runs again and ``rx_rst_n<k>`` has been asserted for its minimum length with
+the clock running. Without that reset the slice keeps the frame position that
+it had when its clock stopped, enters OOF only after 5 missed FAS (4 to 5
+frame periods after the restart), and its FIFO can pass up to 15 stale words
+into the deskew when it returns, because the write side was never reset.
+
+When ``rx_clk<k>`` stops for a slice in service, its words stop. The buffers
+of the other slices overflow, so DESKEW_OVERFLOW and REALIGN are set and
+ALIGNED clears within 300 ns, while STATUS keeps the state that the slice had
+when its clock stopped. The words that the line sends meanwhile are lost, so
+after the restart the slice enters OOF 4 to 5 frame periods later and frames
+again within 2 frames. The datapath then realigns at the next common
+multiframe start, and the clients start as after any new alignment. No word
+reaches a lane between the stop and the new alignment.
+
 Partition ``lagos_slice``
 -------------------------
 
@@ -180,6 +220,43 @@ netlists). In the partition's whole sign-off run of P7, whose bench is the
 top's, each of the ten bench runs printed ``latency_cycles 9``. A CI step
 lowers the limit to 8 in a copy of the datapath and expects the workload run
 to fail.
+
+Latency from the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+A word of the last slice waits in no deskew buffer. It reaches its lane 20.70
+to 21.64 ns after the ``rx_clk<k>`` edge that samples the port word holding
+its first byte, in three shares:
+
+==========  ==============================================  ===================  ============
+share       from, to                                        cycles               ns
+==========  ==============================================  ===================  ============
+partition   first byte sampled (R0) to the FIFO write (R7)  8 ``rx_clk``         9.41
+crossing    FIFO write to the slice input register (T0)     3 to 4 ``core_clk``  2.82 to 3.76
+top         T0 to ``cl_data<j>`` (T9)                       9 ``core_clk``       8.47
+==========  ==============================================  ===================  ============
+
+The partition's share is one cycle more than R0 to R7 suggests. The aligner
+takes each frame word from its two-word window, so the word passes R1 only
+once the port word after the one with its first byte has been sampled, at
+every byte offset. Each cycle with ``rx_valid<k>`` low between those two port
+words adds one ``rx_clk`` cycle. The write pointer is taken by the first
+synchronizer flop (C0) at the first ``core_clk`` edge after the write, passes
+C1, the word is read at C2 and is in T0 at the fourth edge after the write,
+more than 3 and at most 4 cycles later. Where the write falls in the first
+flop's setup window the pointer is taken an edge later, so the crossing can
+take up to 5 cycles in silicon. Zero-delay simulation does not show that case.
+
+Every run of the top's bench also measures this latency from the ports and
+prints the largest as the figure ``port_latency_ns``. A lane word counts when
+no other slice's word at the same frame position (MFAS and word) is written
+into its FIFO later, and words within 12 us of a byte slip or a stopped
+receive clock are left out, since the slice's frame positions are then
+shifted until it has framed again. The top's share of a word is the number of
+``core_clk`` edges from its FIFO write, taken as 7 ``rx_clk`` edges after the
+following port word, to the lane edge, less the 4 of the crossing. The run
+fails when it exceeds 10 cycles. The figures per run are in the run record
+"Test work".
 
 The datapath carries only data. Slot positions, client IDs, GMP decisions and
 lane assignments are computed in a parallel control pipeline that starts from
@@ -585,3 +662,22 @@ and needs no register on the demapper's side. The flags go at the end of the
 ``core_clk`` chain that ended on the register port's reset synchronizer, and
 the held bit at the end of the ``reg_clk`` chain. Figures are in the run record
 "ECO 1".
+
+The demapper starts a round of JC checks in the cycle after the overhead block
+reads word 0 of row 2, and takes slices 0 to 3 in the four cycles that follow,
+one slice a cycle. ALARM.JC_CRC is set after slice 3's take when a take of the
+round was rejected. A take in a cycle with a demapper reset, a lost frame start
+or a new round sets no flag, as it raises no alarm. Of the three, only the lost
+frame start can meet a take from the ports. A round starts once a frame (956
+words), and a new alignment reads rows 0 and 1 (478 words) before its first
+round, so no round starts within four cycles of another. The demapper's reset
+follows the core reset by one cycle, while the register block is still in
+reset, and clearing DP_ENABLE stops reading, which ends the round, 16 cycles
+before the datapath's reset.
+
+A loss of alignment during a round ends it in the cycle of the loss. The take
+in that cycle and the later ones set no bit. The rejected slices taken earlier
+keep their bits and ALARM.JC_CRC is not raised, so JC_REJECT then holds bits
+that no alarm reports. A loss after slice 3's take leaves the round whole, and
+its alarm is raised. Four rejected slices therefore set all four bits only
+together with ALARM.JC_CRC.
