@@ -269,11 +269,12 @@ module tb_slice_source #(
   bit skipping = 0;
 
   int skip_count = 0;
+  event skip_request;
 
   // the source's own process makes the lost words, so that the generator is built once
   initial begin
     forever begin
-      wait (skip_count > 0);
+      @(skip_request);
       skipping = 1;
       repeat (skip_count) begin
         void'(next_frame_word());
@@ -286,6 +287,7 @@ module tb_slice_source #(
 
   task automatic skip_words(int count);
     skip_count = count;
+    -> skip_request;
     wait (skip_count == 0);
   endtask
 
