@@ -91,6 +91,8 @@ T10                "T10: the top's whole sign-off run, and the own checks on it"
 release 1.0        "Release 1.0"
 C1, C2             "ECO 1: JC rejection per client"
 release 1.1        "Release 1.1"
+bench work         "Test work"
+release 1.2        "Release 1.2"
 =================  ==================================================================
 
 Cell counts
