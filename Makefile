@@ -314,27 +314,32 @@ $(TOP_VIEWS)/lagos_dmx_%.sdc: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/mode_sdc.tcl
 	LAGOS_MODE=$* DATABASE=$< CONSTRAINTS=$(lagos_dmx_SDC) SDC_OUT=$@ LIBERTY="$(slow_LIBS) $(SLICE_ABSTRACT)/lagos_slice_slow.lib" \
 	  $(LAYOUT) $(SCRIPTS)/mode_sdc.tcl > $(@D)/sdc_$*.log 2>&1
 
-# every level to GDS and the ECO's top, then the sign-off of the partition, of release 1.0's top and of
-# the top after ECO 1, and the own checks on the changed top with the partition. The two tops' runs go
-# side by side once the partition's has passed, since each top's levels and power checks read it.
-# SIGNOFF_ARGS adds options to every run, such as --release, and the thread counts of the runs are
-# their own, so that the build's stay as they were
+# every level to GDS, the tops of ECO 1 and ECO 2 and the partition of ECO 2, then the sign-off of both
+# partitions side by side, of the three tops side by side once those have passed, since each top's levels and
+# power checks read its partition's run, and the own checks on the tops after ECO 1 and ECO 2 with their
+# partitions. SIGNOFF_ARGS adds options to every run, such as --release, and the thread counts of the runs
+# are their own, so that the build's stay as they were
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS ?= $(THREADS)
-SIGNOFF_SIDE_THREADS ?= 7
-.PHONY: signoff signoff-tops signoff-lagos_dmx signoff-lagos_dmx_eco1
+SIGNOFF_THREADS ?= 6
+SIGNOFF_SIDE_THREADS ?= 5
+SIGNOFF_PARTITIONS = lagos_slice lagos_slice_eco2
+SIGNOFF_TOPS = lagos_dmx lagos_dmx_eco1 lagos_dmx_eco2
+.PHONY: signoff signoff-partitions signoff-tops $(addprefix signoff-,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS))
 signoff: $(BUILD)/lagos_slice/6_final.gds $(BUILD)/lagos_slice/6_final.def $(SLICE_VIEWS) $(TOP)/6_final.gds $(TOP)/6_final.def \
-  $(BUILD)/eco1/sources.done $(BUILD)/eco1/synth/lagos_dmx.v $(BUILD)/eco1/6_final.gds $(BUILD)/eco1/6_final.def
-	signoff run signoff/lagos_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory -j2 signoff-tops
+  $(BUILD)/eco1/sources.done $(BUILD)/eco1/synth/lagos_dmx.v $(BUILD)/eco1/6_final.gds $(BUILD)/eco1/6_final.def \
+  $(BUILD)/eco2/sources.done $(BUILD)/eco2/synth/lagos_slice.v $(BUILD)/eco2/slice/6_final.gds $(BUILD)/eco2/slice/6_final.def \
+  $(BUILD)/eco2/slice/abstract/lagos_slice.lef $(BUILD)/eco2/slice/abstract/lagos_slice_typical.lib \
+  $(BUILD)/eco2/slice/abstract/lagos_slice_fast.lib $(BUILD)/eco2/top/6_final.gds $(BUILD)/eco2/top/6_final.def
+	$(MAKE) --no-print-directory -j2 signoff-partitions
+	$(MAKE) --no-print-directory -j3 signoff-tops
 	$(MAKE) --no-print-directory own-checks OWN_TOP=lagos_dmx_eco1
-
-signoff-tops: signoff-lagos_dmx signoff-lagos_dmx_eco1
-
-signoff-lagos_dmx signoff-lagos_dmx_eco1: signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$*.log 2>&1; \
-	  status=$$?; grep -v '^        note' $(BUILD)/signoff_$*.log; exit $$status
-
+	$(MAKE) --no-print-directory own-checks OWN_TOP=lagos_dmx_eco2
+signoff-partitions: $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
+signoff-tops: $(addprefix signoff-,$(SIGNOFF_TOPS))
+$(addprefix signoff-,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)): signoff-%:
+	signoff run signoff/$*.toml -j $(if $(filter $*,$(SIGNOFF_TOPS)),$(SIGNOFF_SIDE_THREADS),$(SIGNOFF_THREADS)) $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff_$*.log 2>&1; status=$$?; grep -v '^        note' $(BUILD)/signoff_$*.log; exit $$status
 # after the top's variables, which its rules name
 include handoff.mk
 include eco.mk
+include eco2.mk

@@ -1,12 +1,16 @@
-# the top that the checks read: lagos_dmx as released, or lagos_dmx_eco1, the top after ECO 1
+# the top that the checks read: lagos_dmx as released, lagos_dmx_eco1, the top after ECO 1, or lagos_dmx_eco2,
+# that top with the partition after ECO 2
 OWN_TOP ?= lagos_dmx
+OWN_SLICE = $(if $(filter lagos_dmx_eco2,$(OWN_TOP)),lagos_slice_eco2,lagos_slice)
+# the patched copies of the RTL and the bench that the simulations read
+OWN_SOURCES = $(if $(filter lagos_dmx_eco1,$(OWN_TOP)),$(BUILD)/eco1,$(if $(filter lagos_dmx_eco2,$(OWN_TOP)),$(BUILD)/eco2))
 OWN = $(BUILD)/own$(if $(filter-out lagos_dmx,$(OWN_TOP)),_$(OWN_TOP))
 SCAN_SIM = tools/scan_sim.sh
 # final: the sign-off runs' netlists and parasitics; placed: written here from the placed databases
 OWN_STAGE ?= final
 SLOW_CORNER ?= SS
 FAST_CORNER ?= FF
-SLICE_LEF = $(SLICE_ABSTRACT)/lagos_slice.lef
+SLICE_LEF = $(if $(filter lagos_slice_eco2,$(OWN_SLICE)),$(BUILD)/eco2/slice/abstract,$(SLICE_ABSTRACT))/lagos_slice.lef
 CELL_LIBS_SLOW = $(filter-out $(SRAM_LIB),$(slow_LIBS))
 
 ifeq ($(OWN_STAGE),placed)
@@ -17,7 +21,7 @@ OWN_INPUTS = $(OWN)/placed/lagos_slice.v $(OWN)/placed/lagos_dmx.v
 else ifeq ($(OWN_STAGE),final)
 own_netlist = $(BUILD)/signoff/$(1)/layout/final.v
 own_parasitics = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
-own_def = $(if $(filter lagos_dmx_eco1,$(1)),$(BUILD)/eco1,$(BUILD)/$(1))/6_final.def
+own_def = $(if $(filter lagos_dmx_eco1 lagos_dmx_eco2,$(1)),$(BUILD)/eco1,$(if $(filter lagos_slice_eco2,$(1)),$(BUILD)/eco2/slice,$(BUILD)/$(1)))/6_final.def
 OWN_INPUTS =
 else
 $(error OWN_STAGE is final or placed, not $(OWN_STAGE))
@@ -54,8 +58,8 @@ $(OWN)/placed/%.v: FORCE
 	  $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1
 
 flat_inputs = STAGE=$(OWN_STAGE) CONSTRAINTS=$(lagos_dmx_SDC) PARTITION_CONSTRAINTS=$(lagos_slice_SDC) \
-  TOP_NETLIST=$(call own_netlist,$(OWN_TOP)) SLICE_NETLIST=$(call own_netlist,lagos_slice) \
-  TOP_PARASITICS=$(call own_parasitics,$(OWN_TOP),$(1)) SLICE_PARASITICS=$(call own_parasitics,lagos_slice,$(1))
+  TOP_NETLIST=$(call own_netlist,$(OWN_TOP)) SLICE_NETLIST=$(call own_netlist,$(OWN_SLICE)) \
+  TOP_PARASITICS=$(call own_parasitics,$(OWN_TOP),$(1)) SLICE_PARASITICS=$(call own_parasitics,$(OWN_SLICE),$(1))
 
 # flat timing across the levels, each corner in a session of its own
 own-flat-timing: own-flat-timing-slow own-flat-timing-fast
@@ -74,16 +78,16 @@ own-gate-spread: own-inputs
 
 own-gated-share: own-inputs
 	$(call own_run,gated_share,python3 scripts/gated_share.py --stage $(OWN_STAGE) \
-	  $(call own_netlist,$(OWN_TOP)) $(call own_netlist,lagos_slice))
+	  $(call own_netlist,$(OWN_TOP)) $(call own_netlist,$(OWN_SLICE)))
 
 own-slvt-share: own-inputs
 	$(call own_run,slvt_share,python3 scripts/slvt_share.py --stage $(OWN_STAGE) \
-	  $(call own_netlist,$(OWN_TOP)) $(call own_netlist,lagos_slice))
+	  $(call own_netlist,$(OWN_TOP)) $(call own_netlist,$(OWN_SLICE)))
 
 # from the sign-off runs alone, whatever the stage
 own-sram-power:
 	$(call own_run,sram_power,python3 scripts/sram_power.py $(BUILD)/signoff/$(OWN_TOP)/power/instances.tsv \
-	  --top-report $(BUILD)/signoff/$(OWN_TOP)/report.json --slice-report $(BUILD)/signoff/lagos_slice/report.json)
+	  --top-report $(BUILD)/signoff/$(OWN_TOP)/report.json --slice-report $(BUILD)/signoff/$(OWN_SLICE)/report.json)
 
 own-channels:
 	$(call own_run,channels,python3 scripts/channel_width.py --stage $(OWN_STAGE) $(call own_def,$(OWN_TOP)) \
@@ -97,7 +101,7 @@ $(OWN)/floorplan/%.def: FORCE
 	@$(call write_def,$(BUILD)/$*/2_floorplan.odb,$@)
 
 own-floorplan: $(OWN)/floorplan/lagos_slice.def $(OWN)/floorplan/lagos_dmx.def
-	$(call own_run,floorplan,python3 scripts/check_floorplan.py $(call own_def,lagos_slice) --config flow/lagos_slice/config.mk \
+	$(call own_run,floorplan,python3 scripts/check_floorplan.py $(call own_def,$(OWN_SLICE)) --config flow/lagos_slice/config.mk \
 	  --start $(OWN)/floorplan/lagos_slice.def && python3 scripts/check_floorplan.py $(call own_def,$(OWN_TOP)) \
 	  --config flow/lagos_dmx/config.mk --start $(OWN)/floorplan/lagos_dmx.def --lef $(SLICE_LEF))
 
@@ -105,20 +109,20 @@ own-floorplan: $(OWN)/floorplan/lagos_slice.def $(OWN)/floorplan/lagos_dmx.def
 own-scan-shift: own-scan-slice own-scan-dmx
 
 own-scan-slice: own-inputs
-	$(call own_run,scan_slice,python3 scripts/scan_shift.py lagos_slice $(call own_netlist,lagos_slice) \
+	$(call own_run,scan_slice,python3 scripts/scan_shift.py lagos_slice $(call own_netlist,$(OWN_SLICE)) \
 	  --stage $(OWN_STAGE) --liberty $(CELL_LIBS_SLOW) --out $(OWN)/scan_slice --simulator $(SCAN_SIM))
 
 own-scan-dmx: own-inputs
-	$(call own_run,scan_dmx,python3 scripts/scan_shift.py lagos_dmx $(call own_netlist,$(OWN_TOP)) $(call own_netlist,lagos_slice) \
+	$(call own_run,scan_dmx,python3 scripts/scan_shift.py lagos_dmx $(call own_netlist,$(OWN_TOP)) $(call own_netlist,$(OWN_SLICE)) \
 	  --stage $(OWN_STAGE) --liberty $(CELL_LIBS_SLOW) --out $(OWN)/scan_dmx --simulator $(SCAN_SIM))
 
 # no control output unknown after reset, four-state from an unknown start
-own-x-reset: $(if $(filter lagos_dmx_eco1,$(OWN_TOP)),$(BUILD)/eco1/x_after_reset.f)
-	$(call own_run,x_reset,$(if $(filter lagos_dmx_eco1,$(OWN_TOP)),XCHECK_FILES=$(BUILD)/eco1/x_after_reset.f) tests/x_after_reset.sh)
+own-x-reset: $(if $(OWN_SOURCES),$(OWN_SOURCES)/x_after_reset.f)
+	$(call own_run,x_reset,$(if $(OWN_SOURCES),XCHECK_FILES=$(OWN_SOURCES)/x_after_reset.f) tests/x_after_reset.sh)
 
 # all resets together from random flop and memory contents, then the first access and traffic, three seeds
-own-random-start: $(if $(filter lagos_dmx_eco1,$(OWN_TOP)),$(BUILD)/eco1/lagos_dmx_tb.f)
-	$(call own_run,random_start,$(if $(filter lagos_dmx_eco1,$(OWN_TOP)),RANDOM_START_FILES=$(BUILD)/eco1/lagos_dmx_tb.f) tests/random_start.sh)
+own-random-start: $(if $(OWN_SOURCES),$(OWN_SOURCES)/lagos_dmx_tb.f)
+	$(call own_run,random_start,$(if $(OWN_SOURCES),RANDOM_START_FILES=$(OWN_SOURCES)/lagos_dmx_tb.f) tests/random_start.sh)
 
 # each check fails on its bad case, and says why
 OWN_SELFTEST = $(OWN)/selftest
