@@ -54,7 +54,13 @@ $SYNTH_EXE ref --top "$TOP" "${library_options[@]}" "${removed_options[@]}" --ig
 # so the job stays strict and these findings are shown for whoever reads a failure
 grep -E '^(x|z|undriven|full_case|parallel_case) ' "$inputs"/findings.txt || true
 
-cp -r "$STAGES" "$inputs"/stages
+# synthesis's stage hints, unless STAGES is empty: an edited netlist's gates no longer match the names
+# of either synthesis, and wrong hints left the partition after ECO 2 undecided at 900 s
+hints=""
+if [ -n "${STAGES:-}" ]; then
+  cp -r "$STAGES" "$inputs"/stages
+  hints="hints: ['in/stages']"
+fi
 
 constants=""
 for port in $HELD; do
@@ -77,7 +83,7 @@ clock: $(quoted_list $CLOCKS)
 control_rule: off
 constants: {$constants}
 clock_gates: as_enables
-hints: ['in/stages']
+$hints
 threads: $THREADS
 budget_wall_s: 900
 report_json: 'report.json'
