@@ -106,7 +106,7 @@ $(ECO2_TOP)/6_final.v: $(ECO1)/6_final.v
 	cp $< $@
 
 # the edited partition proved equal to the patched RTL, and a wrongly wired copy seen to differ from it
-eco2_equiv = TOP=lagos_slice DATABASE=$(1) STAGES=$(SLICE)/synth/stages RTL="$(ECO2_SLICE_RTL)" \
+eco2_equiv = TOP=lagos_slice DATABASE=$(1) STAGES= RTL="$(ECO2_SLICE_RTL)" \
   LIBERTY="$(filter-out $(SRAM_LIB),$(slow_LIBS))" CLOCKS="core_clk rx_clk" HELD=scan_en \
   REMOVED=scan_out THREADS=$(THREADS) LAYOUT="$(LAYOUT)" SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) tools/equiv.sh $(2)
 
