@@ -11,7 +11,9 @@ of ECO 1 (JC_REJECT, release 1.1), checked against release 1.0's RTL and its
 routed top. E5, E6 and V1 to V9 come from the test work of release 1.2, in
 which the bench took over cases that had rested on the RTL alone. V1 to V5
 are cases that no run drove before, and V6 to V9 are faults of the released
-RTL or of the specification that the new runs found.
+RTL or of the specification that the new runs found. ECO 2 (release 1.3)
+closes V6 and V7, and its own cases are listed in "ECO 2: receive clock
+monitor and write-side reset handshake" below.
 
 A serious fault delivers wrong client data, loses a transfer or misses a
 target of the specification. A moderate one gives wrong data only to a client
@@ -376,20 +378,34 @@ that software is adding. Bench runs are named by their ``+test`` argument.
        while the read side is reset, so up to 15 stale words can enter the
        deskew when it returns.
      - serious
-     - Open in the RTL. The specification requires ``rx_rst_n<k>`` with the
-       clock running before such a slice returns to service. A fix in the
-       RTL would hold the FIFO read side in reset until the write side has
-       seen a reset on its running clock.
-     - ``test=crossings`` (rx_stop, the order not kept)
-     - listed; no stale word was seen at the ports
+     - Release 1.2 required ``rx_rst_n<k>`` with the clock running before
+       such a slice returned to service. ECO 2 holds the FIFO read side in
+       reset while a reset is owed to the write side after a reset, the hold
+       or a lost receive clock, and requests the owed reset through the
+       hold, so the slice is reset as soon as its clock runs. The rule is
+       withdrawn.
+     - ``test=crossings`` (rx_stop_before_leaving on slice 2, the rule not
+       kept), and the partition bench ``make eco2-slice-bench``, which
+       identifies every word at the FIFO output by epoch and sequence and
+       also runs as an extra bench of the ECO 2 partition configuration
+       (seven runs)
+     - closed by ECO 2: no stale word in 126,668 checked on the patched
+       partition, against 215 stale words on release 1.2's (V6's order 22
+       stale and 15 repeated, stops under ``core_rst_n`` 11 and 4, under
+       ``rx_rst_n`` 17, a stop in service 8, and more around the leaving
+       and entering steps whenever the slice returned with its clock
+       stopped)
    * - V7
      - A receive clock that stops in service does not show in STATUS. The
        slice keeps OOF 0 and RX_RESET 0, and software sees DESKEW_OVERFLOW
        and REALIGN once and ALIGNED clear.
      - moderate
-     - Open in the RTL, stated in the specification.
-     - ``test=crossings`` (rx_stop)
-     - listed
+     - ECO 2's receive clock monitor reports a stopped clock in RX_RESET,
+       with the outcome of E9.
+     - ``test=crossings`` (rx_stop_in_service, slice 1 stopped for 2.5
+       frames)
+     - closed by ECO 2: RX_RESET on the first STATUS read after the stop.
+       Release 1.2's run checked only REALIGN (E12).
    * - V8
      - After ``core_rst_n``, SLICE reads 0, so BUSY shows only slice 0. For
        another slice whose acknowledge was left at 1, a write to OH_CTRL
@@ -409,3 +425,114 @@ that software is adding. Bench runs are named by their ``+test`` argument.
        request a snapshot of a slice out of service.
      - ``test=crossings`` (rx_stop)
      - listed
+
+ECO 2: receive clock monitor and write-side reset handshake
+-----------------------------------------------------------
+
+ECO 2 changes the partition's reset block (release 1.3). E7 to E10 come
+from its plan, checked against release 1.2's RTL, specification, interface
+and bench, and E11 and E12 from the work on the change. The handshake itself
+was found sound. Provided that a set of the flag wins over a clear, no stop or
+reset order releases the read side against a write side that was not reset
+after the last event. V8 and V9 stay as listed above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E7
+     - All clocks run, every slice is in frame, and ``core_rst_n`` is held for
+       its minimum length. The flag, set by the synchronized reset, raised the
+       hold request for the whole reset, so every aligner fell to OOF, against
+       the interface's rule that the receive sides keep their framing state.
+     - serious
+     - The request takes the flag only once the synchronized resets that set it
+       have been low for a cycle. With the clock running the write side's reset
+       is still seen then and clears the flag, so no hold follows. A slice
+       whose clock is stopped through the reset stays held until its clock
+       runs.
+     - ``test=resets`` and ``test=crossings`` (snapshot_resets) unchanged on
+       the ECO, and ``test=crossings +part=rx_stop_core_reset`` (``core_rst_n``
+       for 80 ns with ``rx_clk1`` stopped)
+     - fixed in the plan, tests pass. The fix's timing margin is E11.
+   * - E8
+     - A divider without reset stays unknown in the four-state run, and so does
+       everything after it. A divider reset with the receive side stops for
+       about 34 ``rx_clk`` cycles in a minimum ``rx_rst_n``, while the count
+       reaches 16 in 15 ns, so every reset would report a loss.
+     - serious
+     - The divider is reset by the receive side's synchronized resets, and the
+       count is held at 0 while the core side's synchronized resets are
+       asserted. The divider's first change is counted about 6.4 ns after a
+       release.
+     - the four-state run and the random-start run (seeds 1 to 3) on the
+       patched design, and a check in every run of the top's bench: each STATUS
+       read taken while a slice is in service with its clock running, 200 ns
+       clear of its last reset, clock stop or service change, shows RX_RESET 0
+       for it
+     - checks pass, with 3 to 926 STATUS reads judged a run. The check
+       cannot see between reads, and a false loss would also fail the client
+       word checks.
+   * - E9
+     - Four slices are aligned with 20 words of skew and ``rx_clk2`` stops.
+       RX_RESET rises within about 20 core cycles, the frozen top's deskew
+       restarts on it and clears its fill counts, so only REALIGN is set, while
+       release 1.2's outcome and bench expected DESKEW_OVERFLOW too.
+     - moderate
+     - The outcome is RX_RESET and REALIGN set and ALIGNED clear within about
+       30 ns, and DESKEW_OVERFLOW only if a buffer already held more than 254
+       words. The specification, the interface and the bench's rx_stop part say
+       so.
+     - ``test=crossings`` (rx_stop_in_service on slice 1 for 2.5 frames, and
+       rx_stop_before_leaving)
+     - test passes: RX_RESET on the first STATUS read, its request taken 12 ns
+       after the stop (18.7 and 19.1 ns at the pin in the partition bench).
+       DESKEW_OVERFLOW stayed 0 with leads of 16 and 3 words.
+   * - E10
+     - ``rx_clk1`` stops as slice 1 leaves service, the top's gate freezes the
+       count at 14 or 15, the clock runs again while the slice is out, and the
+       first edges of the entering step take the count to 16 before the
+       synchronizer delivers a fresh sample. A loss is reported with the clock
+       running.
+     - serious
+     - The count is held at 0 while ``cf_hold`` is set. The flag covers a stop
+       under the hold, and a slice that returns with a stopped clock is caught
+       16 cycles after it returns, while the write side's reset keeps its read
+       side in reset.
+     - ``test=crossings +part=rx_stop_leaving_step`` (``rx_clk2`` stopped 8, 16
+       and 24 ns after the CONTROL write that takes slice 2 out, restarted
+       while it is out, returned with the clock running), with the RX_RESET
+       check of E8
+     - fixed in the plan, test passes
+   * - E11
+     - E7's fix relies on the write side's synchronized reset still being seen
+       on ``core_clk`` one cycle after the core side's synchronized resets
+       fall. Nominally it lasts at least 3 ``rx_clk`` edges and 2 ``core_clk``
+       edges after the release, against 2 ``core_clk`` edges, which leaves
+       about 1.4 ns at 850 MHz. With a late core-side synchronizer the margin
+       is about 0.47 ns at the 1.176 ns ``rx_clk`` period, and it vanishes as
+       the ``rx_clk`` period approaches the ``core_clk`` period.
+     - moderate
+     - None in the RTL. A miss lets ``core_rst_n`` alone raise a hold, and the
+       slice frames again from OOF with no stale word. The margin is stated in
+       "LAGOS-DMX specification", section "Timing margin of the hold
+       request".
+     - none, since zero-delay simulation cannot show the case
+     - listed, found by reasoning and not seen in simulation
+   * - E12
+     - Release 1.2's ``rx_stop_alarm_mask`` concatenated 33 bits into a 32-bit
+       result, so the three bits meant for ALARM bits 14:12 sat at 15:13, and
+       DESKEW_OVERFLOW was never checked in the rx_stop part. Release 1.2's
+       outcome "DESKEW_OVERFLOW and REALIGN" was checked only for REALIGN.
+     - moderate
+     - The ECO 2 bench patch builds the mask from 32 bits, and the rx_stop part
+       fails on DESKEW_OVERFLOW unless the largest lead in SKEW and the words
+       written up to the loss could exceed 254.
+     - ``test=crossings`` (rx_stop) on the ECO
+     - fixed in ECO 2's bench

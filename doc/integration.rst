@@ -8,7 +8,7 @@ macros. What is seen at its ports and registers is given in "LAGOS-DMX
 interface", and the derivation of its sizes and budgets in "LAGOS-DMX
 specification". Figures measured on a layout name the run that gave them
 (see "Runs"): P7 for the partition and T10 for the top, the layouts of
-release 1.0.
+release 1.0, and the ECO 2 build for the partition of release 1.3.
 
 Outline
 -------
@@ -128,8 +128,12 @@ The clocks are asynchronous to each other, and every crossing between them
 is synchronized inside the block. The chip needs no phase or frequency
 relation between them, with one exception: ``core_clk`` must run faster
 than every ``rx_clk<k>``, because each slice's clock-crossing FIFO is read
-at most once a ``core_clk`` cycle. The block is closed at the frequencies
-below.
+at most once a ``core_clk`` cycle. Each partition's receive clock monitor
+rests on the same relation, and so does the handshake that keeps a core
+reset from raising a slice's hold, whose margin shrinks as the ``rx_clk<k>``
+period approaches the ``core_clk`` period ("LAGOS-DMX specification",
+section "Timing margin of the hold request"). The block is closed at the
+frequencies below.
 
 ==============  =====================  ========  ================================  ==========================
 clock           pin                    period    insertion limit                   measured
@@ -251,20 +255,26 @@ chain is longer than 512 flops. There are 52 chains at the block's ports:
 ============  ==============  =============  ===========  ==================================
 chains        clock           ports on       flops        note
 ============  ==============  =============  ===========  ==================================
-9k to 9k+7    ``rx_clk<k>``   west edge,     457 (453 in  inside partition k
-                              slice k        9k+7)
-9k+8          ``core_clk``    west edge,     201          inside partition k
-                              slice k
+9k to 9k+7    ``rx_clk<k>``   west edge,     457 (454 in  inside partition k, 9k+7 ending on
+                              slice k        9k+7)        the receive clock divider
+9k+8          ``core_clk``    west edge,     212          inside partition k, ending on the
+                              slice k                     hold request
 36            ``core_clk``    north edge     484          top, ending on JC_REJECT's flags
 37 to 49      ``core_clk``    north edge     467          top
 50            ``core_clk``    north edge     456          top
 51            ``reg_clk``     north edge     76           top, ending on write data bit 15
 ============  ==============  =============  ===========  ==================================
 
-The lengths are those of release 1.1 (runs P7 and C2). ECO 1 added 17 flops
-at the end of chain 36 and one at the end of chain 51, which held 467 and 75
-in release 1.0. In run C2 every chain gives its input back inverted but 36,
-50 and 51, which give it back true (in run T10 all but 50 inverted). The netlist holds the order of the flops in each chain.
+The lengths are those of release 1.3 (the ECO 2 build for the partition, run
+C2 for the top). ECO 2 added the receive clock monitor's divider at the end of
+chain 9k+7, which held 453 flops before, and 11 flops at the end of chain
+9k+8, which held 201. These are the divider's synchronizer, the divider's last
+value, the stop count, the owed-reset flag, the resets' last value and the
+hold request, in that order, so that no synchronizer stage ends a chain. ECO 1
+added 17 flops at the end of chain 36 and one at the end of chain 51, which
+held 467 and 75 in release 1.0. In run C2 every chain gives its input back
+inverted but 36, 50 and 51, which give it back true (in run T10 all but 50
+inverted). The netlist holds the order of the flops in each chain.
 
 In the ``shift`` mode ``scan_en`` is 1, every clock pin runs at 100 MHz and
 every clock gate is held open through its test enable, which is tied to
@@ -302,12 +312,15 @@ reset.
 The register block and the synchronizers stay on the ungated branch in
 every mode.
 
-The block was verified with every clock running. From the RTL, the
-``rx_clk<k>`` of a slice out of service may stop once the slice has been out
-of service for 50 ns, and may start again at any time. The slice's FIFO read
-side stays in reset until the clock runs and the slice's reset has been
-released, so the slice returns to service only then. This case was not
-simulated.
+A receive clock may stop and start again at any time, in or out of service.
+A slice whose clock is stopped reads RX_RESET 1, its FIFO read side stays in
+reset, and once its clock runs it is reset and frames again, with no
+``rx_rst_n<k>`` from the chip or from software. A stop in service also ends
+the alignment, so the clients restart after the next one ("LAGOS-DMX
+interface", section "Stopped receive clocks"). The bench stops receive clocks
+in and out of service, around service changes and through ``core_rst_n``,
+and a bench of the partition alone checks every FIFO word through the same
+orders.
 
 Hand-off views
 --------------
@@ -354,3 +367,37 @@ are release 1.0's.
 which did not read it, so it lies at the north-east corner of the die, about
 100 um east of the other write data pins, and its own port buffer sits
 beside it. It takes the same ``reg_clk`` budget as the other write data bits.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO 2, a change of the partition's reset
+block made on its routed layout ("LAGOS-DMX specification", section "ECO 2:
+receive clock monitor and write-side reset handshake"). Release 1.2 changed
+no layout. The partition's pins, their order and its outline are unchanged,
+and the top's netlist, placement and wiring are those of release 1.1, so a
+floorplan built for release 1.0 takes release 1.3 unchanged. The four
+partition instances take the new views:
+
+==========================================  ======================================================
+view                                        release 1.3
+==========================================  ======================================================
+partition LEF                               unchanged in pins and outline
+partition Liberty, GDS, netlist and SPEF    written again from the edited partition
+top netlist, placement and wiring           release 1.1's
+top GDS                                     merged again with the new partition GDS
+==========================================  ======================================================
+
+In the ECO 2 build the partition gained 41 library cells (12 scan flops and
+29 gates), with no start cell moved, removed or resized, 56 nets routed and
+no router violation. The receive clock monitor's divider runs on the ungated
+``rx_clk<k>``, so it toggles while the slice is out of service too.
+
+STATUS.RX_RESET of a slice now also reads 1 while its receive clock is lost,
+and after a core reset, a receive reset, the slice's hold or a lost clock
+until its receive side has been reset with the clock running ("LAGOS-DMX
+interface", section "Register map"). With every clock running it shows the
+resets and the hold as before. Release 1.2 required ``rx_rst_n<k>`` with the
+clock running before a slice whose clock had stopped in service returned to
+service. Release 1.3 needs no such reset, because the slice is reset through
+its hold as soon as its clock runs.

@@ -257,8 +257,8 @@ STATUS              3:0      OOF              RO      see text     slice k out o
 STATUS              7:4      LOF              RO      see text     loss of frame of slice k, in bit 4 + k
 STATUS              11:8     LOM              RO      see text     loss of multiframe of slice k, in bit 8 + k
 STATUS              12       ALIGNED          RO      0            the slices in service are aligned and read
-STATUS              19:16    RX_RESET         RO      see text     slice k's receive side is in reset or held
-                                                                   out of service, in bit 16 + k
+STATUS              19:16    RX_RESET         RO      see text     slice k's FIFO read side is held in reset
+                                                                   (see text), in bit 16 + k
 ALARM               3:0      OOF              W1C     0            OOF of slice k seen since cleared
 ALARM               7:4      LOF              W1C     0            LOF of slice k seen since cleared
 ALARM               11:8     LOM              W1C     0            LOM of slice k seen since cleared
@@ -298,10 +298,32 @@ that slot are dropped.
 
 STATUS follows the slices, a few ``core_clk`` cycles behind them. After all
 resets every slice is out of frame, so OOF reads 0xF until the slices have
-framed. RX_RESET of a slice reads 1 while its ``rx_rst_n<k>`` is asserted
-and until the reset has crossed into ``core_clk``, and while the slice is out
-of service. ALARM is set by the same levels, so its OOF bits are also set
-after all resets.
+framed. ALARM is set by the same levels, so its OOF bits are also set after
+all resets.
+
+RX_RESET of slice k reads 1 while the slice's FIFO read side is held in
+reset, which is the case:
+
+* while ``rx_rst_n<k>`` is asserted, and until its reset has crossed into
+  ``core_clk``,
+* while the slice is out of service,
+* while the reset of the slice's receive side is seen on ``core_clk``,
+* while a reset is owed to the receive side, from ``core_rst_n``,
+  ``rx_rst_n<k>``, the hold of a slice out of service or a lost receive clock
+  until the receive side has been reset with ``rx_clk<k>`` running,
+* while the receive clock is lost, from about 16 ``core_clk`` cycles after
+  the last edge of ``rx_clk<k>`` until the clock runs again.
+
+With every clock running, an owed reset is cleared within a few cycles of the
+event, so RX_RESET then shows only the resets and the hold. A slice whose
+clock is stopped keeps RX_RESET at 1 until its clock runs and its receive side
+has been reset. For a slice in service, RX_RESET is set within 30 ns of a stop
+of ``rx_clk<k>``, and a stop shorter than the loss threshold above is not
+reported. For a slice in service whose clock runs, RX_RESET reads 0 from 200
+ns after the last edge of ``rx_rst_n<k>`` or ``core_rst_n``, the last stop or
+start of ``rx_clk<k>`` and the last change of the slice's service, and once a
+read after such an event has found it 0, every later read finds it 0 until the
+next event. Every run of the bench checks each STATUS read against this rule.
 
 JC_REJECT tells software which client's justification control raised
 ALARM.JC_CRC. Bit c is set in the ``core_clk`` cycle in which the demapper
@@ -345,13 +367,16 @@ gate closes 16 ``core_clk`` cycles after it leaves service. A slice that
 returns to service is released from reset 16 cycles after the write and
 starts framing from OOF.
 
-The hold reaches a slice's receive side only while its ``rx_clk<k>`` runs.
-A slice whose clock stopped while it was in service, or has not run since the
-last reset, is returned to service only after its clock runs again and
-``rx_rst_n<k>`` has been asserted for its minimum length with the clock
-running ("LAGOS-DMX specification", section "Stopped receive clock"). The
-clock of a slice out of service may stop once RX_RESET reads 1 for it after it
-has left.
+The hold and the resets reach a slice's receive side only while its
+``rx_clk<k>`` runs. A reset or hold that the receive side misses while its
+clock is stopped is kept on the core side, with the slice's FIFO read side in
+reset and RX_RESET at 1, and is applied through the hold once the clock runs
+("LAGOS-DMX specification", section "Stopped receive clock"). The clock of a
+slice may therefore stop and start at any time, in or out of service, and a
+slice may return to service with its clock stopped. It frames from OOF once
+its clock runs, and software needs no ``rx_rst_n<k>`` for it. Release 1.2
+required that reset, with the clock running, before a slice whose clock had
+stopped in service returned to service.
 
 The datapath (deskew, crossbar and demapper) is in service while DP_ENABLE
 is 1. Setting DP_ENABLE releases the datapath from reset 17 ``core_clk``
@@ -384,8 +409,9 @@ write never overtakes a read.
 Alignment is checked at every frame start: each in-service slice's frame
 start must be read in the same cycle. The following stop reading, clear
 ALIGNED, squelch every client and start a new alignment: a frame start
-mismatch, an in-service slice entering OOF or being reset, a change of
-SERVICE or DP_ENABLE, and a deskew overflow. REALIGN is set when alignment is
+mismatch, an in-service slice entering OOF or with RX_RESET at 1 (a reset or
+a lost receive clock), a change of SERVICE or DP_ENABLE, and a deskew
+overflow. REALIGN is set when alignment is
 lost while ALIGNED was set, which includes a change of SERVICE and the
 clearing of DP_ENABLE.
 
@@ -458,19 +484,23 @@ rx_rst_n<k>    Slice k's receive side and FIFO are cleared and its words are   `
                ``core_clk`` cycles, ALIGNED clears, REALIGN is set and every   of service),
                client is squelched. STATUS shows the slice in reset and OOF.   ``crossings``
                After the release the slice frames again, and a new alignment   (fifo_resets,
-               follows at the next multiframe start that all slices share.     snapshot_resets)
-               For a slice out of service the top sees no change. Registers,
-               the other slices and the register port are not affected. The
-               reset acts only while ``rx_clk<k>`` runs, and an assertion
-               while the clock is stopped is lost.
+               follows at the next multiframe start that all slices share.     snapshot_resets),
+               For a slice out of service the top sees no change. Registers,   ``eco2-slice-bench``
+               the other slices and the register port are not affected. An     (clock stopped)
+               assertion while ``rx_clk<k>`` is stopped reaches the receive
+               side as a hold once the clock runs, and RX_RESET reads 1 until
+               then.
 core_rst_n     Every ``core_clk`` register of both levels is cleared: the      ``resets``,
                register block with all configuration, the alignment, the       ``crossings``
                client state, the lanes and the FIFO write sides, and the       (fifo_resets,
                register port's handshake on both clocks. ``cl_valid<j>``,      snapshot_resets,
-               ``cl_id<j>`` and ``cl_data<j>`` are 0 from the fourth           held_request)
-               ``core_clk`` edge after assertion. The receive sides keep
-               their framing state. After the release every register holds
-               its reset value, so the datapath is out of service.
+               ``cl_id<j>`` and ``cl_data<j>`` are 0 from the fourth           held_request,
+               ``core_clk`` edge after assertion. The receive sides whose      rx_stop_core_reset),
+               clocks run keep their framing state. A slice whose              ``eco2-slice-bench``
+               ``rx_clk<k>`` is stopped reads RX_RESET 1 until its clock       (clock stopped)
+               runs, and it is then reset and frames again from OOF. After
+               the release every register holds its reset value, so the
+               datapath is out of service.
 reg_rst_n      The register port on ``reg_clk`` and its handshake on the core  ``resets``,
                side are cleared. Registers and traffic are not affected.       ``crossings``
                                                                                (held_request)
@@ -517,7 +547,8 @@ overhead snapshot's toggles, and holds a register request through
 OOF, LOF and LOM of a slice whose ``rx_clk<k>`` is stopped, or has not run
 since the last reset, keep the value that they had, so STATUS and ALARM do
 not show the reset for that slice, and an ALARM bit held at 1 cannot be
-cleared. Software ignores them for a slice out of service.
+cleared. Software ignores them for a slice out of service and for a slice
+whose RX_RESET reads 1.
 
 Concurrent requests
 -------------------
@@ -665,30 +696,39 @@ DP_ENABLE cleared during traffic          Every ``cl_valid<j>`` is low by the ti
 Stopped receive clocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-========================================  ====================================================  ======================
+========================================  ====================================================  ==========================
 case                                      outcome                                               bench
-========================================  ====================================================  ======================
-``rx_clk<k>`` of a slice out of service   Traffic, alarms, counters and registers of the        ``crossings``
-stopped from before the resets            slices in service are as with every clock running,    (rx_stop), OTUC2 and
-                                          and every access completes in its usual time. A       OTUC3
-                                          write to OH_CTRL for the stopped slice completes,
-                                          and BUSY then changes with each such write.
-``rx_clk<k>`` stopped after the slice     The slice restarts from OOF and frames within 2       ``crossings``
-left service, running again before it     frames, a pending snapshot is served, and the         (rx_stop)
-returns                                   datapath realigns at the next common multiframe
-                                          start.
-``rx_clk<k>`` stopped in service, the     The order is outside the rule of "Service and         ``crossings``
-slice returned before its clock runs, no  datapath". The slice is not reset, keeps its frame    (rx_stop). No stale
-``rx_rst_n<k>``                           position, enters OOF 4 to 5 frame periods after the   word was seen at the
-                                          restart and then realigns. Up to 15 stale FIFO words  ports.
-                                          can enter the deskew.
-``rx_clk<k>`` stopped in service for a    DESKEW_OVERFLOW and REALIGN are set and ALIGNED       ``crossings``
-few frames                                clears within 300 ns, and STATUS keeps the slice's    (rx_stop)
-                                          last state. After the restart the slice enters OOF
-                                          within 4 to 5 frame periods and frames again within
-                                          2, the datapath realigns and the clients restart. No
-                                          corrupt word reaches a lane.
-========================================  ====================================================  ======================
+========================================  ====================================================  ==========================
+``rx_clk<k>`` of a slice out of service   Traffic, alarms, counters and registers of the        ``crossings`` (rx_stop),
+stopped from before the resets            slices in service are as with every clock running,    OTUC2 and OTUC3
+                                          and every access completes in its usual time.
+                                          RX_RESET reads 1 for the stopped slice. A write to
+                                          OH_CTRL for it completes, and BUSY then changes with
+                                          each such write.
+``rx_clk<k>`` stopped while the slice     No loss is reported after the return. The slice       ``crossings`` (rx_stop,
+leaves service or after it, running       restarts from OOF and frames within 2 frames, a       rx_stop_leaving_step,
+again before it returns                   pending snapshot is served, and the datapath          stops 8, 16 and 24 ns
+                                          realigns at the next common multiframe start.         after the CONTROL write)
+``rx_clk<k>`` stopped in service, the     RX_RESET reads 1 from the stop until the clock runs,  ``crossings``
+slice taken out and returned before its   before and after the return. The slice is then        (rx_stop_before_leaving),
+clock runs, no ``rx_rst_n<k>``            reset, frames from OOF within 2 frames, and the       ``eco2-slice-bench``
+                                          datapath realigns. No stale word enters the deskew.
+``rx_clk<k>`` stopped in service for a    RX_RESET is set as stated in "Register map", and      ``crossings``
+few frames                                with it REALIGN is set and ALIGNED clears.            (rx_stop_in_service, 2.5
+                                          DESKEW_OVERFLOW is set only if a buffer already held  frames)
+                                          more than 254 words. OOF, LOF and LOM keep the
+                                          slice's last state. After the restart the slice is
+                                          reset, RX_RESET clears, the slice frames from OOF
+                                          within 2 frames, the datapath realigns and the
+                                          clients restart. No corrupt word reaches a lane.
+``core_rst_n`` while ``rx_clk<k>`` is     The slices whose clocks run keep framing. The         ``crossings``
+stopped                                   stopped slice reads RX_RESET 1 until its clock runs,  (rx_stop_core_reset),
+                                          and is then reset and frames from OOF.                ``eco2-slice-bench``
+``rx_rst_n<k>`` while ``rx_clk<k>`` is    The reset reaches the receive side as a hold once     ``eco2-slice-bench``
+stopped                                   the clock runs, and RX_RESET reads 1 until the
+                                          receive side has been reset. No stale word enters
+                                          the deskew.
+========================================  ====================================================  ==========================
 
 Deskew and FIFO resources
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -743,7 +783,7 @@ sl_omfi0               out  core_clk  with sl_fs: the frame's OMFI is 0 and OMFI
 sl_oof                 out  core_clk  the word was received out of frame
 sl_bip[3:0]            out  core_clk  with sl_fs: BIP-8 error count checked in
                                       this frame (of the frame two before)
-st_rx_reset            out  core_clk  the receive side is in reset or held
+st_rx_reset            out  core_clk  the FIFO read side is held in reset
 st_oof                 out  core_clk  out of frame
 st_lof                 out  core_clk  loss of frame
 st_lom                 out  core_clk  loss of multiframe

@@ -77,7 +77,9 @@ gate of that domain. A reset of one domain also clears the crossing logic on
 the far side through a synchronizer there. The read side of each slice FIFO
 stays empty until its write side has signalled through a synchronizer that
 its own reset is done, so no stale word leaves a FIFO after a reset of either
-side. The minimum length of each reset is given in "LAGOS-DMX interface",
+side. It also waits for a write-side reset after every reset, hold or lost
+receive clock that the receive side may have missed (see "Stopped receive
+clock"). The minimum length of each reset is given in "LAGOS-DMX interface",
 section "Resets".
 
 A slice that is out of service is held in reset on both its clocks by
@@ -111,10 +113,26 @@ Stopped receive clock
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every receive-side flop of a partition, its reset synchronizers and the
-synchronizer of ``cf_hold`` run on ``rx_clk<k>``. While that clock is stopped
+synchronizer of the hold run on ``rx_clk<k>``. While that clock is stopped
 the receive side keeps its state, and neither a reset nor the hold reaches it.
 The core side keeps running, and the register port never waits on a receive
 clock, so every register access completes in its usual time.
+
+The core side therefore records each reset that the receive side may have
+missed. A core reset, a receive reset, the hold and a lost receive clock each
+leave a reset owed to the FIFO's write side, which is cleared only when the
+write side's own reset is seen on ``core_clk``. While a reset is owed, the
+FIFO read side stays in reset and STATUS.RX_RESET reads 1. With the clock
+running, the write side's reset is seen within a few cycles of the event and
+clears it, so a reset raises no hold. With the clock stopped the reset stays
+owed and is requested from the receive side through the hold, and the slice
+stays held until its clock runs again. It is then reset, restarts from OOF,
+frames within 2 frames, and the datapath aligns at the next multiframe start
+that all slices share. No order of clock stops, service changes and resets
+can release the read side against a write side that kept its old pointer,
+and no ``rx_rst_n<k>`` is needed after a stop. The monitor and the handshake
+are described in "ECO 2: receive clock monitor and write-side reset
+handshake" below.
 
 A slice out of service is held on the core side by ``cf_hold`` alone. Its
 FIFO read side stays in reset and the deskew ignores its words, so its SKEW,
@@ -124,28 +142,28 @@ OH_DATA come from the stopped side and are not defined. A write to OH_CTRL
 for it completes, and BUSY then changes with each such write and clears only
 once the slice is in service, clocked and in frame.
 
-A slice that leaves service while its clock runs is reset by the hold on both
-clocks. Its clock may then stop, and must run again before SERVICE returns
-the slice. The slice then restarts from OOF, frames within 2 frames, and the
-datapath aligns at the next multiframe start that all slices share.
+The clock of a slice may stop and start again at any time, in or out of
+service. A slice that returns to service while its clock is stopped keeps
+RX_RESET set, because its write side is still seen in reset or the monitor
+reports the loss once the hold is released, and it frames once its clock
+runs, as above.
 
-The hold reaches the receive side only while ``rx_clk<k>`` runs. A slice
-whose clock stopped while it was in service, or has not run since the last
-``core_rst_n`` or ``rx_rst_n<k>``, is returned to service only after its clock
-runs again and ``rx_rst_n<k>`` has been asserted for its minimum length with
-the clock running. Without that reset the slice keeps the frame position that
-it had when its clock stopped, enters OOF only after 5 missed FAS (4 to 5
-frame periods after the restart), and its FIFO can pass up to 15 stale words
-into the deskew when it returns, because the write side was never reset.
+When ``rx_clk<k>`` stops for a slice in service, its words stop and the
+monitor reports the loss. RX_RESET of the slice is set within 30 ns of the
+stop, and the deskew restarts on it, so REALIGN is set and ALIGNED clears.
+DESKEW_OVERFLOW is set only if a buffer already held more than the overflow
+alarm's fill. OOF, LOF and LOM keep the state that the slice had when its
+clock stopped. When the clock runs again, the owed reset is applied and
+RX_RESET clears, the slice frames from OOF and the datapath realigns. The
+clients start as after any new alignment, and no word reaches a lane between
+the stop and the new alignment. A stop shorter than the monitor's threshold
+is not reported. Before release 1.3 the stop showed only as DESKEW_OVERFLOW
+and REALIGN, and the slice kept its old frame position until it lost frame 4
+to 5 frame periods after the restart.
 
-When ``rx_clk<k>`` stops for a slice in service, its words stop. The buffers
-of the other slices overflow, so DESKEW_OVERFLOW and REALIGN are set and
-ALIGNED clears within 300 ns, while STATUS keeps the state that the slice had
-when its clock stopped. The words that the line sends meanwhile are lost, so
-after the restart the slice enters OOF 4 to 5 frame periods later and frames
-again within 2 frames. The datapath then realigns at the next common
-multiframe start, and the clients start as after any new alignment. No word
-reaches a lane between the stop and the new alignment.
+A core reset while one receive clock is stopped leaves the slices whose
+clocks run in frame, as "LAGOS-DMX interface", section "Resets" states, and
+holds the stopped slice with RX_RESET set until its clock runs.
 
 Partition ``lagos_slice``
 -------------------------
@@ -681,3 +699,141 @@ keep their bits and ALARM.JC_CRC is not raised, so JC_REJECT then holds bits
 that no alarm reports. A loss after slice 3's take leaves the round whole, and
 its alarm is raised. Four rejected slices therefore set all four bits only
 together with ALARM.JC_CRC.
+
+
+ECO 2: receive clock monitor and write-side reset handshake
+-----------------------------------------------------------
+
+Release 1.3 changes the partition's reset block as an engineering change on
+release 1.2's routed partition. In release 1.2 a FIFO read side left reset as
+soon as the core side's reset terms cleared, while the hold and the resets
+reach the write side only through synchronizers on ``rx_clk``. A slice whose
+clock stopped in service could therefore return with a stale write pointer,
+and a stopped clock showed nowhere in STATUS. The partition's ports, pins and
+outline do not change, so the top's netlist, placement and wiring stay those
+of release 1.1, and the four partition instances take the new views. Release
+1.2's RTL, bench and scripts are unchanged, so ``make`` still builds releases
+1.0 to 1.2. The change lives in ``eco/eco2``: ``rtl.patch`` and ``tb.patch``
+are applied, after ECO 1's patches, to copies under ``build/eco2``, and
+``eco.tcl`` edits the final partition at gate level.
+
+Function
+~~~~~~~~
+
+The change adds three parts to the reset block, all on the partition's
+``core_clk`` but the divider.
+
+* Write-side reset owed. The flag ``reset_owed`` is set by the synchronized
+  ``core_rst_n``, the synchronized ``rx_rst_n``, ``cf_hold`` and a lost
+  receive clock. It is cleared only in a cycle in which the write side's
+  reset, synchronized to ``core_clk``, is seen, and a set wins over a clear.
+  The FIFO read side is held in reset while the flag is set, and
+  ``st_rx_reset`` (STATUS.RX_RESET) reads 1, besides its earlier terms (``cf_hold``, the
+  synchronized ``rx_rst_n`` and the write side's reset).
+* Hold request. The receive side's hold synchronizer takes the flop
+  ``hold_request`` in place of ``cf_hold``. The flop stands at the
+  ``cf_hold`` pin and drives the existing route. It is set by ``cf_hold``, or
+  by the flag once the synchronized core and receive resets have been low for
+  a cycle. With the clock running, the write side's own reset is still seen
+  in that cycle and clears the flag, so ``core_rst_n`` and ``rx_rst_n`` raise
+  no hold and the receive side keeps its framing state. With the clock
+  stopped the flag stays set and the request follows, so the slice is reset
+  as soon as its clock runs. The request ends one ``core_clk`` cycle after
+  ``cf_hold`` falls, which only delays the end of the hold by that cycle.
+* Receive clock monitor. The flop ``rx_divider`` divides the ungated
+  ``rx_clk`` by two. It is reset by the receive side's synchronized resets,
+  so it is never unknown. A two-flop synchronizer takes it into ``core_clk``,
+  and the 5-bit saturating count ``stop_count`` counts the ``core_clk``
+  cycles since its last change. The clock is lost when the count reaches
+  16. The count is held at 0 while ``cf_hold`` or the core side's
+  synchronized resets are asserted, because the hold and the flag already
+  cover a stop then, and because the count of a slice whose ``core_clk`` the
+  top gates off would otherwise be frozen near 16 and report a loss when the
+  slice returns.
+
+=====================================  ========================  ==============================================
+monitor figure                         value                     derivation
+=====================================  ========================  ==============================================
+loss threshold                         16 ``core_clk`` cycles    16 x 0.941 ns
+                                       (about 15 ns)
+longest gap between divider changes    2 ``core_clk`` cycles     the divider changes at every ``rx_clk`` edge,
+with the clock running                                           and every ``rx_clk`` period is longer than
+                                                                 the ``core_clk`` period
+first change counted after a reset     about 6.4 ns              the divider resumes within 3 ``rx_clk`` edges
+                                                                 of the release, then the synchronizer
+=====================================  ========================  ==============================================
+
+The threshold is thus 8 times the longest gap of a running clock, and a stop
+shorter than the threshold is not reported. The monitor must never report a
+loss while the clock runs in the ``func`` mode. The rule does not extend to
+the ``shift`` mode, in which the count is part of scan chain 8.
+
+Outcome of a stop
+~~~~~~~~~~~~~~~~~
+
+A stop in service sets the flag through the monitor, and RX_RESET rises. The
+frozen top restarts its deskew on a slice's RX_RESET and clears its fill
+counts, which is why DESKEW_OVERFLOW follows a stop only from a buffer that
+was already above its alarm fill. When the clock runs again, the divider
+changes, the count clears and the pending hold request resets the receive
+side. The flag clears once the write side's reset is seen, and RX_RESET clears
+when that reset ends. The slice is then OOF, frames and realigns with no
+``rx_rst_n<k>`` pulse.
+
+==========================================  ===============================  ========================================
+figure                                      measured                         run
+==========================================  ===============================  ========================================
+stop to ``st_rx_reset`` at the partition    18.7 and 19.1 ns                 partition bench
+pin
+stop to RX_RESET in STATUS                  first read, its request taken    ``crossings``, ``rx_stop_in_service``
+                                            12 ns after the stop
+DESKEW_OVERFLOW, leads of 16 and 3 words    0                                ``crossings``, rx_stop
+restart to RX_RESET clear in STATUS         about 64 ns, first read          ``crossings``, rx_stop
+restart to framed                           1.15 to 1.66 frames              ``crossings``, rx_stop
+==========================================  ===============================  ========================================
+
+The top's bench cannot see a stale word at its ports, so the partition has a
+bench of its own, added by the bench patch (``tb/lagos_slice_tb.sv``, run by
+``make eco2-slice-bench``). It drives only the partition's ports, emulates the
+top's sequencing of a slice's service, and identifies every word at the FIFO
+output by its epoch and sequence number. It runs the stop and reset orders on
+release 1.2's partition and on the patched one, and its results are listed in
+"LAGOS-DMX design review", case V6.
+
+Timing margin of the hold request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the clock running, the write side's synchronized reset must still be
+seen on ``core_clk`` one cycle after the core side's synchronized resets
+fall, or a core or receive reset raises a hold. Nominally it is seen until at
+least 3 ``rx_clk`` edges and 2 ``core_clk`` edges after the release, against
+2 ``core_clk`` edges for the core side, which leaves about 1.4 ns at 850 MHz.
+Where the core side's synchronizer resolves late, the margin is about 0.47 ns
+at the 1.176 ns ``rx_clk`` period, and it vanishes as the ``rx_clk`` period
+approaches the ``core_clk`` period. A miss lets ``core_rst_n`` alone raise a
+hold, and the slice frames again from OOF with no stale word. Zero-delay
+simulation cannot show the case, and no run has seen it.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The script adds 41 library cells to the routed partition: 12 scan flops and
+29 gates. ``rx_divider`` stands on the ungated ``rx_clk`` leaf beside the
+receive side's reset synchronizers and ends scan chain 7 (``rx_clk``), which
+grows from 453 to 454 flops. The 11 ``core_clk`` flops stand on the nearest
+leaf of the partition's ``core_clk`` tree and end chain 8, which grows from
+201 to 212 flops, in this order: the divider's synchronizer (2), the
+divider's last value, ``stop_count`` (5), ``reset_owed``, the resets' last
+value and ``hold_request``. The chain thus ends on the hold request, and no
+synchronizer stage ends a chain. No start cell is moved, removed or resized.
+56 nets are routed, 41 new and 15 of the start database, with no router
+violation. Equivalence of the edited partition with the patched RTL is the
+proof of the change. These figures are those of the ECO 2 build (run record
+"ECO 2").
+
+The partition's LEF keeps its pins and outline, and its Liberty views, GDS,
+netlist and SPEF are written again from the edited partition. The top's GDS
+is merged again with the new partition. ``signoff/lagos_slice_eco2.toml`` and
+``signoff/lagos_dmx_eco2.toml`` sign the two levels with the limits of
+release 1.0, each with a ``[frozen]`` table that starts from the released
+layout of its level.
