@@ -24,6 +24,7 @@ ends_partial = tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL'
 
 .PHONY: ci ci-steps ci-bench ci-mutants ci-selftest ci-latency-selftest ci-handoff-selftest ci-model ci-place ci-checks ci-equiv ci-early ci-floorplan
 .PHONY: ci-eco1-sources ci-bench-dmx ci-bench-slice ci-bench-eco1 ci-mutants-dmx ci-mutants-slice ci-mutants-eco1 ci-synth-dmx ci-early-dmx ci-early-slice
+.PHONY: ci-eco2-sources ci-bench-slice-eco2 ci-bench-dmx-eco2 ci-mutants-slice-eco2 ci-mutants-dmx-eco2 ci-eco2-slice-bench
 .PHONY: $(addprefix ci-checks-,$(CHECK_MODES))
 
 ci:
@@ -34,10 +35,11 @@ ci:
 	echo "ci: $$(grep -cs ' pass$$' $(CI)/summary) passed, $$(grep -cs ' FAIL$$' $(CI)/summary) failed"; \
 	exit $$status
 
-ci-steps: ci-mutants ci-bench ci-model ci-checks ci-selftest ci-latency-selftest ci-handoff-selftest ci-equiv ci-early ci-floorplan
+ci-steps: ci-mutants ci-bench ci-model ci-checks ci-selftest ci-latency-selftest ci-handoff-selftest ci-equiv ci-early ci-floorplan \
+  ci-eco2-slice-bench
 
 # sign-off of the sources, and the error injection once the bench passes
-ci-bench: ci-bench-dmx ci-bench-slice ci-bench-eco1
+ci-bench: ci-bench-dmx ci-bench-slice ci-bench-eco1 ci-bench-slice-eco2 ci-bench-dmx-eco2
 
 ci-bench-dmx:
 	$(call ci_step,bench-dmx,signoff run -j $(BENCH_THREADS) signoff/lagos_dmx.toml --only $(BENCH_CHECKS) --out $(CI)/dmx_bench)
@@ -45,7 +47,9 @@ ci-bench-dmx:
 ci-bench-slice:
 	$(call ci_step,bench-slice,signoff run -j $(BENCH_THREADS) signoff/lagos_slice.toml --only $(BENCH_CHECKS) --out $(CI)/slice_bench)
 
-ci-mutants: ci-mutants-dmx ci-mutants-slice ci-mutants-eco1
+# the mutants of the released top and of both ECO 2 configurations; those of release 1.2's partition and of
+# ECO 1's top, whose RTL, bench and patches no longer change, are judged by each release run
+ci-mutants: ci-mutants-dmx ci-mutants-slice-eco2 ci-mutants-dmx-eco2
 
 # the patched copies, once for both of the ECO's steps
 ci-eco1-sources:
@@ -57,6 +61,26 @@ ci-bench-eco1: ci-eco1-sources
 
 ci-mutants-eco1: ci-eco1-sources
 	$(call ci_step,mutants-eco1,signoff run -j $(MUTANT_THREADS) signoff/lagos_dmx_eco1.toml --only mutants --out $(CI)/eco1_mutants)
+
+# ECO 2's patched copies, then its two configurations' bench checks and mutants
+ci-eco2-sources:
+	$(call ci_step,eco2-sources,$(MAKE) --no-print-directory eco2-sources)
+
+ci-bench-slice-eco2: ci-eco2-sources
+	$(call ci_step,bench-slice-eco2,signoff run -j $(BENCH_THREADS) signoff/lagos_slice_eco2.toml --only $(BENCH_CHECKS) --out $(CI)/slice_eco2_bench)
+
+ci-bench-dmx-eco2: ci-eco2-sources
+	$(call ci_step,bench-dmx-eco2,signoff run -j $(BENCH_THREADS) signoff/lagos_dmx_eco2.toml --only $(BENCH_CHECKS) --out $(CI)/dmx_eco2_bench)
+
+ci-mutants-slice-eco2: ci-eco2-sources
+	$(call ci_step,mutants-slice-eco2,signoff run -j $(MUTANT_THREADS) signoff/lagos_slice_eco2.toml --only mutants --out $(CI)/slice_eco2_mutants)
+
+ci-mutants-dmx-eco2: ci-eco2-sources
+	$(call ci_step,mutants-dmx-eco2,signoff run -j $(MUTANT_THREADS) signoff/lagos_dmx_eco2.toml --only mutants --out $(CI)/dmx_eco2_mutants)
+
+# the partition's own bench: stale words on release 1.2's partition, none on the patched one
+ci-eco2-slice-bench: ci-eco2-sources
+	$(call ci_step,eco2-slice-bench,$(MAKE) --no-print-directory eco2-slice-bench)
 
 ci-mutants-dmx:
 	$(call ci_step,mutants-dmx,signoff run -j $(MUTANT_THREADS) signoff/lagos_dmx.toml --only mutants --out $(CI)/dmx_mutants)
