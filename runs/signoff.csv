@@ -50,3 +50,20 @@ lagos_slice,setup_slack_ns,0.081306
 lagos_slice,synth_cells,8790
 lagos_slice,timed_endpoints,16964
 lagos_slice,wire_length_um,57200.8
+lagos_slice_eco2,bench_cycles,87106
+lagos_slice_eco2,bench_latency_cycles,9
+lagos_slice_eco2,bench_line_gbps,435.4
+lagos_slice_eco2,bench_port_latency_ns,21.641
+lagos_slice_eco2,cell_area_um2,2437.03
+lagos_slice_eco2,core_area_um2,3791.21
+lagos_slice_eco2,die_area_um2,4112.78
+lagos_slice_eco2,excepted_endpoints,818
+lagos_slice_eco2,exceptions,10
+lagos_slice_eco2,hold_slack_ns,0.003704
+lagos_slice_eco2,max_delays_ns,0.94
+lagos_slice_eco2,period_ns,0.941
+lagos_slice_eco2,power_mw,7.04223
+lagos_slice_eco2,setup_slack_ns,0.080465
+lagos_slice_eco2,synth_cells,8860
+lagos_slice_eco2,timed_endpoints,17012
+lagos_slice_eco2,wire_length_um,57680
