@@ -215,8 +215,13 @@ TOP = $(BUILD)/lagos_dmx
 TOP_RESULTS = $(call results,lagos_dmx)
 lagos_dmx_CTS = $(SCRIPTS)/top_trunk.tcl $(SCRIPTS)/top_port_buffers.tcl $(SCRIPTS)/top_clock_balance.tcl \
   $(SCRIPTS)/clock_regions.tcl $(SCRIPTS)/top_pdn.tcl
+# the release's top layout (release 1.1's, after ECO 1), its partition (after ECO 2 for release 1.3) and
+# its merged GDS; RELEASE_SLICE=$(SLICE) RELEASE_GDS=$(BUILD)/eco1/6_final.gds give release 1.1's
 RELEASE_TOP ?= $(BUILD)/eco1
-TOP_VIEWS = $(RELEASE_TOP)/views
+RELEASE_SLICE ?= $(BUILD)/eco2/slice
+RELEASE_GDS ?= $(BUILD)/eco2/top/6_final.gds
+RELEASE_ABSTRACT = $(RELEASE_SLICE)/abstract
+TOP_VIEWS = $(dir $(RELEASE_GDS))views
 TOP_MODES = func shift
 TOP_CORNERS = slow typical fast
 
@@ -240,8 +245,9 @@ $(TOP)/4_cts.odb: $(TOP)/cts.key
 
 # latency of each clock region at SS and FF, from the tree's database or, once routed, the final one
 TRUNK_STAGE ?= 4_cts
+TRUNK_ABSTRACT = $(SLICE_ABSTRACT)
 trunk_report = LAGOS_MODE=func DATABASE=$< CONSTRAINTS=$(lagos_dmx_SDC) PLATFORM_DIR=$(PLATFORM_DIR) CORNER_NAME=$(1) \
-  PARASITICS=$(if $(filter 6_final,$(TRUNK_STAGE)),extract,placement) LIBERTY="$($(1)_LIBS) $(SLICE_ABSTRACT)/lagos_slice_$(1).lib" \
+  PARASITICS=$(if $(filter 6_final,$(TRUNK_STAGE)),extract,placement) LIBERTY="$($(1)_LIBS) $(TRUNK_ABSTRACT)/lagos_slice_$(1).lib" \
   $(LAYOUT) $(SCRIPTS)/trunk_report.tcl > $@.$(1).log 2>&1
 
 $(TOP)/trunk.rpt: $(TOP)/$(TRUNK_STAGE).odb $(SCRIPTS)/trunk_report.tcl $(SCRIPTS)/clock_regions.tcl $(lagos_dmx_SDC)
@@ -273,7 +279,7 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.gds &: $(T
 	$(top_orfs) do-finish do-gds
 	cp $(addprefix $(TOP_RESULTS)/6_final.,odb def v sdc gds) $(TOP)/
 
-# hand-off views of the released top, the top after ECO 1 for release 1.1 (RELEASE_TOP=$(TOP) gives
+# hand-off views of the released top, the top after ECO 1 with the partition after ECO 2 for release 1.3 (RELEASE_TOP=$(TOP) gives
 # release 1.0's): the GDS, the abstract, a timing view and parasitics of each corner
 # (each corner in a session of its own, from the constraints without their driving cells), the
 # routed netlist and the constraints of each mode
@@ -281,7 +287,7 @@ lagos_dmx-views: $(TOP_VIEWS)/lagos_dmx.gds $(TOP_VIEWS)/lagos_dmx.lef $(TOP_VIE
   $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/lagos_dmx_$(corner).lib $(TOP_VIEWS)/lagos_dmx_$(corner).spef) \
   $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/lagos_dmx_$(mode).sdc)
 
-$(TOP_VIEWS)/lagos_dmx.gds: $(RELEASE_TOP)/6_final.gds
+$(TOP_VIEWS)/lagos_dmx.gds: $(RELEASE_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -290,6 +296,7 @@ $(TOP_VIEWS)/lagos_dmx.v: $(RELEASE_TOP)/6_final.v
 	cp $< $@
 
 $(TOP_VIEWS)/trunk.rpt: TRUNK_STAGE = 6_final
+$(TOP_VIEWS)/trunk.rpt: TRUNK_ABSTRACT = $(RELEASE_ABSTRACT)
 $(TOP_VIEWS)/trunk.rpt: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/trunk_report.tcl $(SCRIPTS)/clock_regions.tcl $(lagos_dmx_SDC)
 	@mkdir -p $(@D)
 	$(call trunk_report,slow)
@@ -300,7 +307,7 @@ $(TOP_VIEWS)/lagos_dmx_%.lib: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/top_views.tc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(lagos_dmx_SDC) > $(@D)/views_$*.sdc
 	LAGOS_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$< CONSTRAINTS=$(@D)/views_$*.sdc \
-	  LIBERTY="$($*_LIBS) $(SLICE_ABSTRACT)/lagos_slice_$*.lib" CORNER_NAME=$* VIEWS=$(@D) \
+	  LIBERTY="$($*_LIBS) $(RELEASE_ABSTRACT)/lagos_slice_$*.lib" CORNER_NAME=$* VIEWS=$(@D) \
 	  $(LAYOUT) $(SCRIPTS)/top_views.tcl > $(@D)/views_$*.log 2>&1
 
 $(TOP_VIEWS)/lagos_dmx_%.spef: $(TOP_VIEWS)/lagos_dmx_%.lib
@@ -311,7 +318,7 @@ $(TOP_VIEWS)/lagos_dmx.lef: $(TOP_VIEWS)/lagos_dmx_slow.lib
 
 $(TOP_VIEWS)/lagos_dmx_%.sdc: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/mode_sdc.tcl $(lagos_dmx_SDC)
 	@mkdir -p $(@D)
-	LAGOS_MODE=$* DATABASE=$< CONSTRAINTS=$(lagos_dmx_SDC) SDC_OUT=$@ LIBERTY="$(slow_LIBS) $(SLICE_ABSTRACT)/lagos_slice_slow.lib" \
+	LAGOS_MODE=$* DATABASE=$< CONSTRAINTS=$(lagos_dmx_SDC) SDC_OUT=$@ LIBERTY="$(slow_LIBS) $(RELEASE_ABSTRACT)/lagos_slice_slow.lib" \
 	  $(LAYOUT) $(SCRIPTS)/mode_sdc.tcl > $(@D)/sdc_$*.log 2>&1
 
 # every level to GDS, the tops of ECO 1 and ECO 2 and the partition of ECO 2, then the sign-off of both

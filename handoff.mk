@@ -18,7 +18,7 @@ handoff: $(HANDOFF)/manifest.txt
 
 # every file with its size and digest, and the check of the top's LEF, which must pass
 $(HANDOFF)/manifest.txt: $(SLICE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF)/lef_stripes.log
-	cd $(HANDOFF) && { echo "hand-off views of lagos_slice and lagos_dmx from $(RELEASE_TOP), written by make handoff"; \
+	cd $(HANDOFF) && { echo "hand-off views of lagos_slice from $(RELEASE_SLICE) and lagos_dmx from $(RELEASE_TOP) and $(RELEASE_GDS), written by make handoff"; \
 	  for file in $(patsubst $(HANDOFF)/%,%,$(SLICE_HANDOFF) $(TOP_HANDOFF)); do \
 	    test -s $$file || { echo "FAIL $$file is empty" >&2; exit 1; }; \
 	    echo "$$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file"; done; } > manifest.txt.new
@@ -45,15 +45,15 @@ define copy_view
 endef
 
 # the partition, from its final database and the views that the top was built on
-$(HANDOFF)/lagos_slice/lagos_slice.gds: $(SLICE)/6_final.gds
+$(HANDOFF)/lagos_slice/lagos_slice.gds: $(RELEASE_SLICE)/6_final.gds
 	$(copy_view)
-$(HANDOFF)/lagos_slice/lagos_slice.v: $(SLICE)/6_final.v
+$(HANDOFF)/lagos_slice/lagos_slice.v: $(RELEASE_SLICE)/6_final.v
 	$(copy_view)
-$(HANDOFF)/lagos_slice/lagos_slice.lef: $(SLICE_ABSTRACT)/lagos_slice.lef
+$(HANDOFF)/lagos_slice/lagos_slice.lef: $(RELEASE_ABSTRACT)/lagos_slice.lef
 	$(copy_view)
-$(HANDOFF)/lagos_slice/lagos_slice_%.lib: $(SLICE_ABSTRACT)/lagos_slice_%.lib
+$(HANDOFF)/lagos_slice/lagos_slice_%.lib: $(RELEASE_ABSTRACT)/lagos_slice_%.lib
 	$(copy_view)
-$(HANDOFF)/lagos_slice/lagos_slice_%.spef: $(SLICE)/6_final_%.spef
+$(HANDOFF)/lagos_slice/lagos_slice_%.spef: $(RELEASE_SLICE)/6_final_%.spef
 	$(copy_view)
 
 # the top, from its views
@@ -71,13 +71,14 @@ $(HANDOFF)/lagos_dmx/lagos_dmx_%.sdc: $(TOP_VIEWS)/lagos_dmx_%.sdc
 	$(copy_view)
 
 # the constraints of each mode, as the sign-off reads them, written out resolved on the final database
-$(HANDOFF)/lagos_slice/lagos_slice_%.sdc: $(SLICE)/6_final.odb $(SCRIPTS)/mode_sdc.tcl $(lagos_slice_SDC)
+$(HANDOFF)/lagos_slice/lagos_slice_%.sdc: $(RELEASE_SLICE)/6_final.odb $(SCRIPTS)/mode_sdc.tcl $(lagos_slice_SDC)
 	@mkdir -p $(@D)
 	LAGOS_MODE=$* DATABASE=$< CONSTRAINTS=$(lagos_slice_SDC) SDC_OUT=$@ LIBERTY="$(slow_LIBS)" \
 	  $(LAYOUT) $(SCRIPTS)/mode_sdc.tcl > $(@D)/sdc_$*.log 2>&1
 
 # the trunk report of the routed top, at SS and FF, with extracted parasitics
 $(HANDOFF)/lagos_dmx/trunk.rpt: TRUNK_STAGE = 6_final
+$(HANDOFF)/lagos_dmx/trunk.rpt: TRUNK_ABSTRACT = $(RELEASE_ABSTRACT)
 $(HANDOFF)/lagos_dmx/trunk.rpt: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/trunk_report.tcl $(SCRIPTS)/clock_regions.tcl $(lagos_dmx_SDC)
 	@mkdir -p $(@D)
 	$(call trunk_report,slow)
