@@ -61,6 +61,21 @@ C1     258909b   ECO on T10, routed     +95.2 / 0        +10.5       126 / 243  
 C2     5e3d4dd   ECO on T10, routed     +105.9 / 0       +10.5       127 / 249    224.6 x 157.1
 =====  ========  =====================  ===============  ==========  ===========  ==============================
 
+Partition after ECO 2, ``lagos_slice_eco2``
+-------------------------------------------
+
+=====  ========  =====================  =================  ==========  ===========  ==============================
+run    commit    stage                  core_clk WNS       hold        cells added  die (um)
+                                        / TNS                          / rerouted
+=====  ========  =====================  =================  ==========  ===========  ==============================
+D1     1ea6d17   ECO on P7, routed      +80.5 / 0          +3.7        41 / 67      115.4 x 35.6
+=====  ========  =====================  =================  ==========  ===========  ==============================
+
+D1 was judged by sign-off runs with ``--only`` (logic, timing and layout
+checks, then bench, power and record), and its top, release 1.1's with D1's
+partition (``lagos_dmx_eco2``), by the same groups with frozen and goals. The
+router left no violation after detailed routing.
+
 C1 and C2 were judged by partial sign-off runs (logic and timing checks), and
 C2 again by a whole run that recorded its figures. The router left no
 violation after detailed routing in either.
@@ -93,6 +108,7 @@ C1, C2             "ECO 1: JC rejection per client"
 release 1.1        "Release 1.1"
 bench work         "Test work"
 release 1.2        "Release 1.2"
+D1                 "ECO 2: receive clock monitor and write-side reset handshake"
 =================  ==================================================================
 
 Cell counts

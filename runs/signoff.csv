@@ -33,6 +33,23 @@ lagos_dmx_eco1,setup_slack_ns,0.105853
 lagos_dmx_eco1,synth_cells,19921
 lagos_dmx_eco1,timed_endpoints,35258
 lagos_dmx_eco1,wire_length_um,223211
+lagos_dmx_eco2,bench_cycles,87106
+lagos_dmx_eco2,bench_latency_cycles,9
+lagos_dmx_eco2,bench_line_gbps,435.4
+lagos_dmx_eco2,bench_port_latency_ns,21.641
+lagos_dmx_eco2,cell_area_um2,5239.59
+lagos_dmx_eco2,core_area_um2,34480
+lagos_dmx_eco2,die_area_um2,35299.9
+lagos_dmx_eco2,excepted_endpoints,508
+lagos_dmx_eco2,exceptions,10
+lagos_dmx_eco2,hold_slack_ns,0.010532
+lagos_dmx_eco2,max_delays_ns,0.94
+lagos_dmx_eco2,period_ns,0.941
+lagos_dmx_eco2,power_mw,101.499
+lagos_dmx_eco2,setup_slack_ns,0.105853
+lagos_dmx_eco2,synth_cells,19921
+lagos_dmx_eco2,timed_endpoints,35258
+lagos_dmx_eco2,wire_length_um,223211
 lagos_slice,bench_cycles,87038
 lagos_slice,bench_latency_cycles,9
 lagos_slice,bench_line_gbps,435.4
