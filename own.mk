@@ -35,10 +35,11 @@ define own_run
 	exit $$status
 endef
 
-.PHONY: own-checks own-inputs own-flat-timing own-flat-timing-slow own-flat-timing-fast own-gate-spread own-gated-share
+.PHONY: own-checks own-inputs own-flat-timing own-flat-timing-slow own-flat-timing-fast own-flat-timing-shift own-flat-timing-shift-slow
+.PHONY: own-flat-timing-shift-fast own-gate-spread own-gated-share
 .PHONY: own-slvt-share own-sram-power own-channels own-floorplan own-scan-shift own-scan-slice own-scan-dmx own-x-reset own-random-start own-selftest
 
-OWN_CHECKS = own-flat-timing-slow own-flat-timing-fast own-gate-spread own-gated-share own-slvt-share own-sram-power \
+OWN_CHECKS = own-flat-timing-slow own-flat-timing-fast own-flat-timing-shift-slow own-flat-timing-shift-fast own-gate-spread own-gated-share own-slvt-share own-sram-power \
   own-channels own-floorplan own-scan-slice own-scan-dmx own-x-reset own-random-start
 
 # every check runs, and the summary names those that failed
@@ -70,6 +71,17 @@ own-flat-timing-slow: own-inputs
 
 own-flat-timing-fast: own-inputs
 	$(call own_run,flat_timing_fast,CORNER_NAME=$(FAST_CORNER) CORNER_ROLE=fast LIBERTY="$(fast_LIBS)" \
+	  $(call flat_inputs,$(FAST_CORNER)) $(LAYOUT) scripts/flat_timing.tcl)
+
+# the same in scan shift, both levels' constraints in that mode
+own-flat-timing-shift: own-flat-timing-shift-slow own-flat-timing-shift-fast
+
+own-flat-timing-shift-slow: own-inputs
+	$(call own_run,flat_timing_shift_slow,FLAT_MODE=shift CORNER_NAME=$(SLOW_CORNER) CORNER_ROLE=slow LIBERTY="$(slow_LIBS)" \
+	  $(call flat_inputs,$(SLOW_CORNER)) $(LAYOUT) scripts/flat_timing.tcl)
+
+own-flat-timing-shift-fast: own-inputs
+	$(call own_run,flat_timing_shift_fast,FLAT_MODE=shift CORNER_NAME=$(FAST_CORNER) CORNER_ROLE=fast LIBERTY="$(fast_LIBS)" \
 	  $(call flat_inputs,$(FAST_CORNER)) $(LAYOUT) scripts/flat_timing.tcl)
 
 own-gate-spread: own-inputs

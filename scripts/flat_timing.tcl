@@ -89,7 +89,11 @@ proc source {args} {
   }
   return $result
 }
-set ::env(LAGOS_MODE) func
+set flat_mode func
+if {[info exists ::env(FLAT_MODE)]} {
+  set flat_mode $::env(FLAT_MODE)
+}
+set ::env(LAGOS_MODE) $flat_mode
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS)
 rename source {}
@@ -116,7 +120,7 @@ $recorder eval {
   }
   proc unknown {args} { error "[lindex $args 0] has no mapping onto the partition instances" }
 }
-$recorder eval [list set ::env(LAGOS_MODE) func]
+$recorder eval [list set ::env(LAGOS_MODE) $flat_mode]
 $recorder eval [list set ::env(SIGNOFF_ROLE) $role]
 if {[catch {$recorder eval [list source_file $::env(PARTITION_CONSTRAINTS)]} message]} {
   stop "the partition's constraints could not be read: $message"
