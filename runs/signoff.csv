@@ -45,7 +45,7 @@ lagos_dmx_eco2,exceptions,10
 lagos_dmx_eco2,hold_slack_ns,0.010532
 lagos_dmx_eco2,max_delays_ns,0.94
 lagos_dmx_eco2,period_ns,0.941
-lagos_dmx_eco2,power_mw,101.499
+lagos_dmx_eco2,power_mw,129.668
 lagos_dmx_eco2,setup_slack_ns,0.105853
 lagos_dmx_eco2,synth_cells,19921
 lagos_dmx_eco2,timed_endpoints,35258
