@@ -146,7 +146,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[extra_bench]]
 top = "lagos_slice_tb"
 files = ["build/eco2/tb/lagos_slice_tb.sv"]
-plusargs = ["+test=v6", "+test=core_reset", "+test=rx_reset", "+test=stop", "+test=edges", "+test=resets", "+test=sweep"]
+plusargs = ["+test=v6", "+test=core_reset", "+test=rx_reset", "+test=stop", "+test=edges", "+test=resets", "+test=sweep", "+test=owed_hold"]
 
 # release 1.2's final partition is the start: pins, their order, the outline and the place of every
 # start cell stay as they were; the check leaves filler cells out by itself
