@@ -62,10 +62,14 @@ def main():
     if signed is None:
         fail(f"partition load: {arguments.slice_report} has no power_mw figure")
     added = 0.0
+    rounding = 0.0
     for text in strings(json.loads(Path(arguments.top_report).read_text())):
         found = re.search(r"each lagos_slice counts with the ([0-9.eE+-]+) mW of its own run", text)
         if found:
             added = float(found[1])
+            # the top's report prints the figure rounded, so allow half its last digit
+            digits = found[1].split(".")[1] if "." in found[1] else ""
+            rounding = 0.5 * 10 ** -len(digits)
     print(f"partition signed-off power {signed:.3f} mW, added to each copy by the top's run {added:.3f} mW")
     for index in range(SLICES):
         name = f"u_slice{index}"
@@ -74,7 +78,7 @@ def main():
             faults += 1
             continue
         load = power[name][1] + added
-        verdict = "PASS" if load >= signed else "FAIL"
+        verdict = "PASS" if load >= signed - rounding else "FAIL"
         faults += verdict == "FAIL"
         print(f"{verdict} partition load {name}: {load:.3f} mW ({power[name][1]:.3f} from the tables), at least {signed:.3f} mW wanted")
     sys.exit(1 if faults else 0)
