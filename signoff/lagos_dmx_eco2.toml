@@ -73,9 +73,9 @@ reason = "read data is held while the acknowledge toggle crosses, and taken when
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.oh_request", "u_clock_control.slice_hold", "u_regs.alarm_frames"]
-to = ["u_slice*.cf_oh_req", "u_slice*.cf_hold", "u_slice*.cf_alarm_frames"]
-reason = "each partition takes these into its receive clock through its own synchronizers, which its own sign-off checks"
+from = ["u_regs.oh_request", "u_regs.alarm_frames"]
+to = ["u_slice*.cf_oh_req", "u_slice*.cf_alarm_frames"]
+reason = "each partition takes these into its receive clock through its own synchronizers, which its own sign-off checks; after ECO 2 the partition takes cf_hold into a core_clk flop, so the hold is a synchronous core_clk path at the top"
 
 [[inserted]]
 hold = { scan_en = 0 }
