@@ -321,31 +321,45 @@ $(TOP_VIEWS)/lagos_dmx_%.sdc: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/mode_sdc.tcl
 	LAGOS_MODE=$* DATABASE=$< CONSTRAINTS=$(lagos_dmx_SDC) SDC_OUT=$@ LIBERTY="$(slow_LIBS) $(RELEASE_ABSTRACT)/lagos_slice_slow.lib" \
 	  $(LAYOUT) $(SCRIPTS)/mode_sdc.tcl > $(@D)/sdc_$*.log 2>&1
 
-# every level to GDS, the tops of ECO 1 and ECO 2 and the partition of ECO 2, then the sign-off of both
-# partitions side by side, of the three tops side by side once those have passed, since each top's levels and
-# power checks read its partition's run, and the own checks on the tops after ECO 1 and ECO 2 with their
-# partitions. SIGNOFF_ARGS adds options to every run, such as --release, and the thread counts of the runs
-# are their own, so that the build's stay as they were
+# every level to GDS, the tops of ECO 1 and ECO 2 and the partition of ECO 2, then the sign-off of all five
+# configurations. Each top's levels and power checks read its partition's run, so a top starts once its
+# partition has passed: lagos_dmx and lagos_dmx_eco1 after lagos_slice, lagos_dmx_eco2 after lagos_slice_eco2.
+# The own checks on the tops after ECO 1 and ECO 2 follow their top's run. SIGNOFF_ARGS adds options to every
+# run, such as --release. The thread counts are pinned a run, so that the runs that can stand side by side
+# fill 15 cores and no more: 7 + 8 while both partitions run, then 8 + 3 + 4 once lagos_slice is done, and
+# lagos_dmx_eco2's 8 on the path that ends last. The build's own thread counts stay as they were.
 SIGNOFF_ARGS ?=
-SIGNOFF_THREADS ?= 6
-SIGNOFF_SIDE_THREADS ?= 5
 SIGNOFF_PARTITIONS = lagos_slice lagos_slice_eco2
 SIGNOFF_TOPS = lagos_dmx lagos_dmx_eco1 lagos_dmx_eco2
-.PHONY: signoff signoff-partitions signoff-tops $(addprefix signoff-,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS))
+SIGNOFF_THREADS_lagos_slice ?= 7
+SIGNOFF_THREADS_lagos_slice_eco2 ?= 8
+SIGNOFF_THREADS_lagos_dmx ?= 3
+SIGNOFF_THREADS_lagos_dmx_eco1 ?= 4
+SIGNOFF_THREADS_lagos_dmx_eco2 ?= 8
+.PHONY: signoff signoff-all signoff-partitions signoff-tops $(addprefix signoff-,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS))
+.PHONY: signoff-own-eco1 signoff-own-eco2
 signoff: $(BUILD)/lagos_slice/6_final.gds $(BUILD)/lagos_slice/6_final.def $(SLICE_VIEWS) $(TOP)/6_final.gds $(TOP)/6_final.def \
   $(BUILD)/eco1/sources.done $(BUILD)/eco1/synth/lagos_dmx.v $(BUILD)/eco1/6_final.gds $(BUILD)/eco1/6_final.def \
   $(BUILD)/eco2/sources.done $(BUILD)/eco2/synth/lagos_slice.v $(BUILD)/eco2/slice/6_final.gds $(BUILD)/eco2/slice/6_final.def \
   $(BUILD)/eco2/slice/abstract/lagos_slice.lef $(BUILD)/eco2/slice/abstract/lagos_slice_typical.lib \
   $(BUILD)/eco2/slice/abstract/lagos_slice_fast.lib $(BUILD)/eco2/top/6_final.gds $(BUILD)/eco2/top/6_final.def
-	$(MAKE) --no-print-directory -j2 signoff-partitions
-	$(MAKE) --no-print-directory -j3 signoff-tops
-	$(MAKE) --no-print-directory own-checks OWN_TOP=lagos_dmx_eco1
-	$(MAKE) --no-print-directory own-checks OWN_TOP=lagos_dmx_eco2
+	$(MAKE) --no-print-directory -k -j5 signoff-all
+signoff-all: $(addprefix signoff-,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)) signoff-own-eco1 signoff-own-eco2
 signoff-partitions: $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
 signoff-tops: $(addprefix signoff-,$(SIGNOFF_TOPS))
+signoff-lagos_dmx signoff-lagos_dmx_eco1: signoff-lagos_slice
+signoff-lagos_dmx_eco2: signoff-lagos_slice_eco2
+signoff-own-eco1: signoff-lagos_dmx_eco1
+	$(MAKE) --no-print-directory own-checks OWN_TOP=lagos_dmx_eco1 > $(BUILD)/own_lagos_dmx_eco1.log 2>&1; \
+	  status=$$?; cat $(BUILD)/own_lagos_dmx_eco1.log; exit $$status
+signoff-own-eco2: signoff-lagos_dmx_eco2
+	$(MAKE) --no-print-directory own-checks OWN_TOP=lagos_dmx_eco2 > $(BUILD)/own_lagos_dmx_eco2.log 2>&1; \
+	  status=$$?; cat $(BUILD)/own_lagos_dmx_eco2.log; exit $$status
 $(addprefix signoff-,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)): signoff-%:
-	signoff run signoff/$*.toml -j $(if $(filter $*,$(SIGNOFF_TOPS)),$(SIGNOFF_SIDE_THREADS),$(SIGNOFF_THREADS)) $(SIGNOFF_ARGS) \
-	  > $(BUILD)/signoff_$*.log 2>&1; status=$$?; grep -v '^        note' $(BUILD)/signoff_$*.log; exit $$status
+	@echo "signoff $* started $$(date -u +%FT%TZ) at $$(git rev-parse --short HEAD)"
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff_$*.log 2>&1; status=$$?; grep -v '^        note' $(BUILD)/signoff_$*.log; \
+	  echo "signoff $* ended $$(date -u +%FT%TZ) with status $$status"; exit $$status
 # after the top's variables, which its rules name
 include handoff.mk
 include eco.mk
