@@ -109,8 +109,8 @@ release 1.1        "Release 1.1"
 bench work         "Test work"
 release 1.2        "Release 1.2"
 D1                 "ECO 2: receive clock monitor and write-side reset handshake"
-release 1.3        "Release 1.3" (not signed off: ``lagos_dmx_eco2``'s release run
-                   is still to be made)
+release 1.3        "Release 1.3" (one release run of all five configurations at
+                   6f43262)
 =================  ==================================================================
 
 Cell counts
