@@ -11,14 +11,21 @@ module lagos_dmx_xcheck_tb;
   logic       core_rst_n = 1'b0;
   logic       reg_rst_n = 1'b0;
   logic [3:0] rx_rst_n = 4'b0000;
+  real        core_high_ns = 0.470;
+  real        core_low_ns = 0.471;
 
   initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period) && period > 0.5 && period < 2.0) begin
+      core_high_ns = real'(int'(period * 500.0)) / 1000.0;
+      core_low_ns = period - core_high_ns;
+    end
     #0.213;
     forever begin
       core_clk = 1'b1;
-      #0.470;
+      #(core_high_ns);
       core_clk = 1'b0;
-      #0.471;
+      #(core_low_ns);
     end
   end
 
