@@ -21,14 +21,19 @@ SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 lagos_slice_SDC ?= constraints/lagos_slice.sdc
 lagos_dmx_SDC ?= constraints/lagos_dmx.sdc
+lagos_slice_CONFIG ?= flow/lagos_slice/config.mk
+lagos_dmx_CONFIG ?= flow/lagos_dmx/config.mk
 
 SLICE_ABSTRACT = $(BUILD)/lagos_slice/abstract
 SLICE_VIEWS = $(SLICE_ABSTRACT)/lagos_slice.lef $(foreach corner,slow typical fast,$(SLICE_ABSTRACT)/lagos_slice_$(corner).lib)
 
 # the scripts that each stage reads
 FLOORPLAN_SCRIPTS = $(SCRIPTS)/scan_swap.tcl
-lagos_slice_FLOORPLAN = $(FLOORPLAN_SCRIPTS) $(SCRIPTS)/slice_pins.tcl $(SCRIPTS)/slice_pdn.tcl
-lagos_dmx_FLOORPLAN = $(FLOORPLAN_SCRIPTS) $(SCRIPTS)/top_floorplan.tcl $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_pdn.tcl $(SLICE_VIEWS)
+# a level laid out again in an earlier outline also reads that layout's pins
+lagos_slice_PINS ?=
+lagos_dmx_PINS ?=
+lagos_slice_FLOORPLAN = $(FLOORPLAN_SCRIPTS) $(SCRIPTS)/slice_pins.tcl $(SCRIPTS)/slice_pdn.tcl $(lagos_slice_PINS)
+lagos_dmx_FLOORPLAN = $(FLOORPLAN_SCRIPTS) $(SCRIPTS)/top_floorplan.tcl $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_pdn.tcl $(SLICE_VIEWS) $(lagos_dmx_PINS)
 lagos_slice_PLACE = $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/slice_scan.tcl
 lagos_dmx_PLACE = $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/top_scan.tcl $(SLICE_VIEWS)
 
@@ -54,12 +59,12 @@ define write_key
 endef
 
 # digests of the settings of one stage, and of all settings but those of the stages after the floorplan
-config_section = $(shell sed -n '/^# $(2)$$/,/^$$/{/^$$/!p}' flow/$(1)/config.mk | sha256sum | cut -c1-16)
-config_without = $(shell sed -E '/^# ($(2))$$/,/^$$/d' flow/$(1)/config.mk | sha256sum | cut -c1-16)
+config_section = $(shell sed -n '/^# $(2)$$/,/^$$/{/^$$/!p}' $($(1)_CONFIG) | sha256sum | cut -c1-16)
+config_without = $(shell sed -E '/^# ($(2))$$/,/^$$/d' $($(1)_CONFIG) | sha256sum | cut -c1-16)
 LATER_STAGES = placement|clock tree|routing|finish
 
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
+  DESIGN_CONFIG=$(CURDIR)/$($(1)_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
   NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) SDC_FILE=$(CURDIR)/$($(1)_SDC) LAGOS_MODE=flow $(ORFS_ARGS) $($(1)_ORFS_ARGS)
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
@@ -364,3 +369,4 @@ $(addprefix signoff-,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)): signoff-%:
 include handoff.mk
 include eco.mk
 include eco2.mk
+include grade.mk

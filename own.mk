@@ -1,19 +1,29 @@
-# the top that the checks read: lagos_dmx as released, lagos_dmx_eco1, the top after ECO 1, or lagos_dmx_eco2,
-# that top with the partition after ECO 2
+# the top that the checks read: lagos_dmx as released, lagos_dmx_eco1, the top after ECO 1, lagos_dmx_eco2,
+# that top with the partition after ECO 2, or lagos_dmx_1200, the 1.2 GHz grade's top on its own partition
 OWN_TOP ?= lagos_dmx
-OWN_SLICE = $(if $(filter lagos_dmx_eco2,$(OWN_TOP)),lagos_slice_eco2,lagos_slice)
+OWN_GRADE = $(if $(filter lagos_dmx_1200,$(OWN_TOP)),1200)
+OWN_SLICE = $(if $(filter lagos_dmx_eco2,$(OWN_TOP)),lagos_slice_eco2,$(if $(OWN_GRADE),lagos_slice_$(OWN_GRADE),lagos_slice))
 # the patched copies of the RTL and the bench that the simulations read
-OWN_SOURCES = $(if $(filter lagos_dmx_eco1,$(OWN_TOP)),$(BUILD)/eco1,$(if $(filter lagos_dmx_eco2,$(OWN_TOP)),$(BUILD)/eco2))
+OWN_SOURCES = $(if $(filter lagos_dmx_eco1,$(OWN_TOP)),$(BUILD)/eco1,$(if $(filter lagos_dmx_eco2 lagos_dmx_1200,$(OWN_TOP)),$(BUILD)/eco2))
 OWN = $(BUILD)/own$(if $(filter-out lagos_dmx,$(OWN_TOP)),_$(OWN_TOP))
+# the grade's levels, constraints and flow settings, and its core_clk period for the simulations
+OWN_LEVELS = $(if $(OWN_GRADE),$(BUILD)/g$(OWN_GRADE),$(BUILD))
+OWN_SLICE_SDC = $(if $(OWN_GRADE),constraints/lagos_slice_$(OWN_GRADE).sdc,$(lagos_slice_SDC))
+OWN_TOP_SDC = $(if $(OWN_GRADE),constraints/lagos_dmx_$(OWN_GRADE).sdc,$(lagos_dmx_SDC))
+OWN_SLICE_CONFIG = $(if $(OWN_GRADE),flow/lagos_slice_$(OWN_GRADE)/config.mk,flow/lagos_slice/config.mk)
+OWN_TOP_CONFIG = $(if $(OWN_GRADE),flow/lagos_dmx_$(OWN_GRADE)/config.mk,flow/lagos_dmx/config.mk)
+OWN_PERIOD_NS = $(if $(OWN_GRADE),0.833,0.941)
 SCAN_SIM = tools/scan_sim.sh
 # final: the sign-off runs' netlists and parasitics; placed: written here from the placed databases
 OWN_STAGE ?= final
 SLOW_CORNER ?= SS
 FAST_CORNER ?= FF
-SLICE_LEF = $(if $(filter lagos_slice_eco2,$(OWN_SLICE)),$(BUILD)/eco2/slice/abstract,$(SLICE_ABSTRACT))/lagos_slice.lef
+SLICE_LEF = $(if $(filter lagos_slice_eco2,$(OWN_SLICE)),$(BUILD)/eco2/slice/abstract,$(OWN_LEVELS)/lagos_slice/abstract)/lagos_slice.lef
 CELL_LIBS_SLOW = $(filter-out $(SRAM_LIB),$(slow_LIBS))
 
-ifeq ($(OWN_STAGE),placed)
+ifeq ($(OWN_STAGE)$(OWN_GRADE),placed1200)
+$(error the grade's own checks read its sign-off runs: OWN_STAGE=final)
+else ifeq ($(OWN_STAGE),placed)
 own_netlist = $(OWN)/placed/$(1).v
 own_parasitics = $(OWN)/placed/$(1).spef
 own_def = $(BUILD)/$(1)/3_place.def
@@ -21,7 +31,7 @@ OWN_INPUTS = $(OWN)/placed/lagos_slice.v $(OWN)/placed/lagos_dmx.v
 else ifeq ($(OWN_STAGE),final)
 own_netlist = $(BUILD)/signoff/$(1)/layout/final.v
 own_parasitics = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
-own_def = $(if $(filter lagos_dmx_eco1 lagos_dmx_eco2,$(1)),$(BUILD)/eco1,$(if $(filter lagos_slice_eco2,$(1)),$(BUILD)/eco2/slice,$(BUILD)/$(1)))/6_final.def
+own_def = $(if $(filter lagos_dmx_eco1 lagos_dmx_eco2,$(1)),$(BUILD)/eco1,$(if $(filter lagos_slice_eco2,$(1)),$(BUILD)/eco2/slice,$(if $(filter %_1200,$(1)),$(BUILD)/g1200/$(1:_1200=),$(BUILD)/$(1))))/6_final.def
 OWN_INPUTS =
 else
 $(error OWN_STAGE is final or placed, not $(OWN_STAGE))
@@ -38,9 +48,10 @@ endef
 .PHONY: own-checks own-inputs own-flat-timing own-flat-timing-slow own-flat-timing-fast own-flat-timing-shift own-flat-timing-shift-slow
 .PHONY: own-flat-timing-shift-fast own-gate-spread own-gated-share
 .PHONY: own-slvt-share own-sram-power own-channels own-floorplan own-scan-shift own-scan-slice own-scan-dmx own-x-reset own-random-start own-selftest
+.PHONY: own-slice-bench
 
 OWN_CHECKS = own-flat-timing-slow own-flat-timing-fast own-flat-timing-shift-slow own-flat-timing-shift-fast own-gate-spread own-gated-share own-slvt-share own-sram-power \
-  own-channels own-floorplan own-scan-slice own-scan-dmx own-x-reset own-random-start
+  own-channels own-floorplan own-scan-slice own-scan-dmx own-x-reset own-random-start $(if $(OWN_GRADE),own-slice-bench)
 
 # every check runs, and the summary names those that failed
 own-checks:
@@ -58,7 +69,7 @@ $(OWN)/placed/%.v: FORCE
 	LIBERTY="$(slow_LIBS)" DATABASE=$(BUILD)/$*/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$@ PARASITICS=$(@D)/$*.spef \
 	  $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1
 
-flat_inputs = STAGE=$(OWN_STAGE) CONSTRAINTS=$(lagos_dmx_SDC) PARTITION_CONSTRAINTS=$(lagos_slice_SDC) \
+flat_inputs = STAGE=$(OWN_STAGE) CONSTRAINTS=$(OWN_TOP_SDC) PARTITION_CONSTRAINTS=$(OWN_SLICE_SDC) \
   TOP_NETLIST=$(call own_netlist,$(OWN_TOP)) SLICE_NETLIST=$(call own_netlist,$(OWN_SLICE)) \
   TOP_PARASITICS=$(call own_parasitics,$(OWN_TOP),$(1)) SLICE_PARASITICS=$(call own_parasitics,$(OWN_SLICE),$(1))
 
@@ -109,13 +120,13 @@ own-channels:
 # written here from the database, because a rebuild leaves the floorplan's own DEF as it was.
 $(OWN)/floorplan/%.def: FORCE
 	@mkdir -p $(@D)
-	@test -f $(BUILD)/$*/2_floorplan.odb || { echo "FAIL $(BUILD)/$*/2_floorplan.odb is missing"; exit 1; }
-	@$(call write_def,$(BUILD)/$*/2_floorplan.odb,$@)
+	@test -f $(OWN_LEVELS)/$*/2_floorplan.odb || { echo "FAIL $(OWN_LEVELS)/$*/2_floorplan.odb is missing"; exit 1; }
+	@$(call write_def,$(OWN_LEVELS)/$*/2_floorplan.odb,$@)
 
 own-floorplan: $(OWN)/floorplan/lagos_slice.def $(OWN)/floorplan/lagos_dmx.def
-	$(call own_run,floorplan,python3 scripts/check_floorplan.py $(call own_def,$(OWN_SLICE)) --config flow/lagos_slice/config.mk \
+	$(call own_run,floorplan,python3 scripts/check_floorplan.py $(call own_def,$(OWN_SLICE)) --config $(OWN_SLICE_CONFIG) \
 	  --start $(OWN)/floorplan/lagos_slice.def && python3 scripts/check_floorplan.py $(call own_def,$(OWN_TOP)) \
-	  --config flow/lagos_dmx/config.mk --start $(OWN)/floorplan/lagos_dmx.def --lef $(SLICE_LEF))
+	  --config $(OWN_TOP_CONFIG) --start $(OWN)/floorplan/lagos_dmx.def --lef $(SLICE_LEF))
 
 # scan shift through every chain: the partition alone, then the top with the partition's netlist in each copy
 own-scan-shift: own-scan-slice own-scan-dmx
@@ -130,11 +141,17 @@ own-scan-dmx: own-inputs
 
 # no control output unknown after reset, four-state from an unknown start
 own-x-reset: $(if $(OWN_SOURCES),$(OWN_SOURCES)/x_after_reset.f)
-	$(call own_run,x_reset,$(if $(OWN_SOURCES),XCHECK_FILES=$(OWN_SOURCES)/x_after_reset.f) tests/x_after_reset.sh)
+	$(call own_run,x_reset,$(if $(OWN_SOURCES),XCHECK_FILES=$(OWN_SOURCES)/x_after_reset.f) \
+	  $(if $(OWN_GRADE),PERIOD_NS=$(OWN_PERIOD_NS)) tests/x_after_reset.sh)
 
 # all resets together from random flop and memory contents, then the first access and traffic, three seeds
 own-random-start: $(if $(OWN_SOURCES),$(OWN_SOURCES)/lagos_dmx_tb.f)
-	$(call own_run,random_start,$(if $(OWN_SOURCES),RANDOM_START_FILES=$(OWN_SOURCES)/lagos_dmx_tb.f) tests/random_start.sh)
+	$(call own_run,random_start,$(if $(OWN_SOURCES),RANDOM_START_FILES=$(OWN_SOURCES)/lagos_dmx_tb.f) \
+	  PERIOD_NS=$(OWN_PERIOD_NS) tests/random_start.sh)
+
+# the partition's own bench, the only one that sees a stale fifo word, at the grade's period
+own-slice-bench: $(BUILD)/eco2/slice_bench/patched.f
+	$(call own_run,slice_bench,PERIOD_NS=$(OWN_PERIOD_NS) tests/partition_bench.sh $(BUILD)/eco2/slice_bench/patched.f)
 
 # each check fails on its bad case, and says why
 OWN_SELFTEST = $(OWN)/selftest

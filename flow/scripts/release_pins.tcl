@@ -1,0 +1,3 @@
+# the level's own pin rules, then every pin where the earlier layout put it
+source $::env(LEVEL_PINS)
+source $::env(RELEASE_PINS)
