@@ -380,6 +380,22 @@ foreach cell $enable_flops {
   verdict $met "enable $name" $figure [expr {$slow ? "setup and hold at least 0" : "hold at least 0"}]
 }
 
+# the four path families that bound a faster core clock, by name; each must find paths
+set families [list \
+  "status outputs into the deskew restart" [list -through [get_pins -quiet {u_slice*/st_rx_reset u_slice*/st_oof}]] \
+  "core reset into the enable flops" [list -from [get_cells -quiet u_clock_control.u_core_reset_sync.*] -to $enable_flops] \
+  "register read word" [list -to [get_cells -quiet {u_regs.low_word_q* u_regs.response_data*}]] \
+  "overhead select into the partitions" [list -through [get_pins -quiet u_slice*/cf_oh_sel*]]]
+foreach {family selection} $families {
+  set empty [expr {[llength [lindex $selection 1]] == 0 || [llength [lindex $selection end]] == 0}]
+  set family_setup [expr {$empty ? "none" : [worst_slack {*}$selection -path_delay max]}]
+  set family_hold [expr {$empty ? "none" : [worst_slack {*}$selection -path_delay min]}]
+  set checked [expr {$slow ? [list $family_setup $family_hold] : [list $family_hold]}]
+  set met [expr {"none" ni $checked && [tcl::mathfunc::min {*}$checked] >= 0}]
+  verdict $met "family: $family" "setup $family_setup, hold $family_hold ps" \
+    [expr {$slow ? "setup and hold at least 0" : "hold at least 0"}]
+}
+
 # misses by where they start and end, then the worst paths in full
 proc level {pin} {
   set name [get_full_name $pin]
