@@ -54,3 +54,50 @@ signoff-lagos_slice_1200 signoff-lagos_dmx_1200: signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) $(SIGNOFF_ARGS) \
 	  > $(BUILD)/signoff_$*.log 2>&1; status=$$?; grep -v '^        note' $(BUILD)/signoff_$*.log; \
 	  echo "signoff $* ended $$(date -u +%FT%TZ) with status $$status"; exit $$status
+
+# utilization and core_clk slack at SS after each step of each grade level, for the run records; the
+# utilization is the floorplan check's, of each step's database written as DEF
+GRADE_STAGES = 2_floorplan:ideal 3_3_place_gp:ideal 3_4_place_resized:ideal 3_5_place_dp:ideal 4_1_cts:propagated \
+  5_1_grt:propagated 6_final:propagated
+stage_name = $(word 1,$(subst :, ,$(1)))
+grade_stage_report = $(foreach entry,$(GRADE_STAGES),\
+  $(call write_def,$(GRADE_BUILD)/$(1)/orfs/results/asap7/$(1)/base/$(call stage_name,$(entry)).odb,$(@D)/stages/$(call stage_name,$(entry)).def) && \
+  STAGE_NAME=$(call stage_name,$(entry)) CLOCKS=$(word 2,$(subst :, ,$(entry))) \
+  DATABASE=$(GRADE_BUILD)/$(1)/orfs/results/asap7/$(1)/base/$(call stage_name,$(entry)).odb CONSTRAINTS=$(2) \
+  LAGOS_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) LIBERTY="$(slow_LIBS) $(3)" $(LAYOUT) scripts/stage_report.tcl | grep '^stage' >> $@.new && \
+  { python3 scripts/check_floorplan.py $(@D)/stages/$(call stage_name,$(entry)).def --config flow/$(1)_$(GRADE)/config.mk $(4) || true; } \
+  | grep -A1 ' utilization' | grep -o '[0-9.]*% at this layout' | sed 's/^/      utilization /' >> $@.new &&) mv $@.new $@
+
+.PHONY: grade-stages
+grade-stages: $(GRADE_BUILD)/lagos_slice/stages.rpt $(GRADE_BUILD)/lagos_dmx/stages.rpt
+	@cat $^
+
+$(GRADE_BUILD)/lagos_slice/stages.rpt: $(GRADE_BUILD)/lagos_slice/6_final.odb scripts/stage_report.tcl
+	@rm -f $@.new; mkdir -p $(@D)/stages
+	@$(call grade_stage_report,lagos_slice,constraints/lagos_slice_$(GRADE).sdc,,)
+
+$(GRADE_BUILD)/lagos_dmx/stages.rpt: $(GRADE_BUILD)/lagos_dmx/6_final.odb scripts/stage_report.tcl
+	@rm -f $@.new; mkdir -p $(@D)/stages
+	@$(call grade_stage_report,lagos_dmx,constraints/lagos_dmx_$(GRADE).sdc,$(GRADE_BUILD)/lagos_slice/abstract/lagos_slice_slow.lib,--lef $(GRADE_BUILD)/lagos_slice/abstract/lagos_slice.lef)
+
+# the grade's hand-off views beside release 1.3's, from its own levels and constraints; both levels' LEFs
+# must carry release 1.3's outline and pins, so their SIZE and PIN sections are compared with release
+# 1.3's, and the comparison is seen to fail on a copy with one pin moved
+GRADE_HANDOFF = $(BUILD)/handoff_$(GRADE)
+lef_pins = sed -n '/^  SIZE /p;/^  PIN /,/^  END /p' $(1)
+.PHONY: grade-handoff
+grade-handoff: grade-slice grade-top handoff
+	$(MAKE) --no-print-directory HANDOFF=$(GRADE_HANDOFF) RELEASE_TOP=$(GRADE_BUILD)/lagos_dmx RELEASE_SLICE=$(GRADE_BUILD)/lagos_slice \
+	  RELEASE_GDS=$(GRADE_BUILD)/lagos_dmx/6_final.gds lagos_slice_SDC=constraints/lagos_slice_$(GRADE).sdc \
+	  lagos_dmx_SDC=constraints/lagos_dmx_$(GRADE).sdc OWN_TOP=lagos_dmx_$(GRADE) handoff
+	@for level in lagos_slice lagos_dmx; do \
+	  $(call lef_pins,$(HANDOFF)/$$level/$$level.lef) > $(GRADE_HANDOFF)/$$level/release_pins.txt; \
+	  $(call lef_pins,$(GRADE_HANDOFF)/$$level/$$level.lef) > $(GRADE_HANDOFF)/$$level/grade_pins.txt; \
+	  test -s $(GRADE_HANDOFF)/$$level/release_pins.txt || { echo "FAIL $$level: no pins read from release 1.3's LEF"; exit 1; }; \
+	  cmp -s $(GRADE_HANDOFF)/$$level/release_pins.txt $(GRADE_HANDOFF)/$$level/grade_pins.txt \
+	    || { echo "FAIL $$level: the grade's LEF outline or pins differ from release 1.3's"; exit 1; }; \
+	  sed '0,/RECT /s/RECT  *\([0-9.]*\)/RECT \1.5/' $(GRADE_HANDOFF)/$$level/grade_pins.txt > $(GRADE_HANDOFF)/$$level/moved_pin.txt; \
+	  ! cmp -s $(GRADE_HANDOFF)/$$level/release_pins.txt $(GRADE_HANDOFF)/$$level/moved_pin.txt \
+	    || { echo "FAIL $$level: a copy with one pin moved compared equal"; exit 1; }; \
+	  echo "$$level: LEF outline and $$(grep -c '^  PIN ' $(GRADE_HANDOFF)/$$level/grade_pins.txt) pins equal to release 1.3's (a copy with one pin moved differs)"; \
+	done

@@ -21,12 +21,10 @@ FAST_CORNER ?= FF
 SLICE_LEF = $(if $(filter lagos_slice_eco2,$(OWN_SLICE)),$(BUILD)/eco2/slice/abstract,$(OWN_LEVELS)/lagos_slice/abstract)/lagos_slice.lef
 CELL_LIBS_SLOW = $(filter-out $(SRAM_LIB),$(slow_LIBS))
 
-ifeq ($(OWN_STAGE)$(OWN_GRADE),placed1200)
-$(error the grade's own checks read its sign-off runs: OWN_STAGE=final)
-else ifeq ($(OWN_STAGE),placed)
-own_netlist = $(OWN)/placed/$(1).v
-own_parasitics = $(OWN)/placed/$(1).spef
-own_def = $(BUILD)/$(1)/3_place.def
+ifeq ($(OWN_STAGE),placed)
+own_netlist = $(OWN)/placed/$(1:_$(OWN_GRADE)=).v
+own_parasitics = $(OWN)/placed/$(1:_$(OWN_GRADE)=).spef
+own_def = $(OWN_LEVELS)/$(1:_$(OWN_GRADE)=)/3_place.def
 OWN_INPUTS = $(OWN)/placed/lagos_slice.v $(OWN)/placed/lagos_dmx.v
 else ifeq ($(OWN_STAGE),final)
 own_netlist = $(BUILD)/signoff/$(1)/layout/final.v
@@ -65,8 +63,8 @@ own-inputs: $(OWN_INPUTS)
 # because their own rules would rebuild them from the sources, and these checks only read the layout.
 $(OWN)/placed/%.v: FORCE
 	@mkdir -p $(@D)
-	@test -f $(BUILD)/$*/3_place.odb || { echo "FAIL $(BUILD)/$*/3_place.odb is missing"; exit 1; }
-	LIBERTY="$(slow_LIBS)" DATABASE=$(BUILD)/$*/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$@ PARASITICS=$(@D)/$*.spef \
+	@test -f $(OWN_LEVELS)/$*/3_place.odb || { echo "FAIL $(OWN_LEVELS)/$*/3_place.odb is missing"; exit 1; }
+	LIBERTY="$(slow_LIBS)" DATABASE=$(OWN_LEVELS)/$*/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$@ PARASITICS=$(@D)/$*.spef \
 	  $(LAYOUT) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1
 
 flat_inputs = STAGE=$(OWN_STAGE) CONSTRAINTS=$(OWN_TOP_SDC) PARTITION_CONSTRAINTS=$(OWN_SLICE_SDC) \
