@@ -536,3 +536,60 @@ after the last event. V8 and V9 stay as listed above.
        written up to the loss could exceed 254.
      - ``test=crossings`` (rx_stop) on the ECO
      - fixed in ECO 2's bench
+
+The 1.2 GHz speed grade
+-----------------------
+
+The grade lays release 1.3's RTL out again with ``core_clk`` at 0.833 ns
+(release 1.4). G1 to G3 come from its plan, checked against the
+requirements, the plan and release 1.3's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - The partition core is 113.2 x 33.5 um and release 1.3 ends there at
+       64.3% after repair from a 52.0% start. A synthesis at 0.833 ns with 6%
+       more cells would start at 55.1%, and an outline derived again at 52%
+       would exceed both die area goals (4,150 and 35,500 um2).
+     - serious
+     - Release 1.3's outline and pins are binding: each grade level reads
+       release 1.3's pins back from its layout. Speed comes from threshold
+       voltage first, then from the budgets between the levels, then from
+       sizing.
+     - the grade's stage reports (utilization at each step), ``goals``
+       (die_area_um2) and ``frozen`` (ports, pins, pin order, outline) in
+       both grade configurations
+     - fixed in the plan, see "Runs", grade G1
+   * - G2
+     - The partition's ``st_rx_reset`` and ``st_oof`` feed the deskew's restart
+       cone with no T0 register, at about -17 ps at 0.833 ns, and the core
+       reset into the seven enable flops and the register read word start
+       near zero. The partition's ``cf_`` budget leaves it -28 ps.
+     - moderate
+     - The partition keeps 220 ps of the ``st_`` outputs, split from release
+       1.3's measured restart cone, and 345 ps of the ``cf_`` inputs, split
+       from the top's measured launch path (435 ps to partition 3's pins).
+     - the four families by name in the project's flat timing at SS and FF,
+       and both grade configurations' ``slack``
+     - fixed in the grade's constraints, see "Runs", grade G1
+   * - G3
+     - The four-state bench drove ``core_clk`` at fixed half periods of 0.470
+       and 0.471 ns, and the random-start and partition bench runs were called
+       at 0.941 ns, so no reset or stale-word run saw the grade's clock ratio.
+     - moderate
+     - The four-state bench takes ``+period_ns`` as the main bench does, with
+       release 1.3's clock as its default, and the grade's own checks pass
+       0.833 ns to all three runs. The partition bench joins the grade's own
+       checks.
+     - ``own-x-reset``, ``own-random-start`` and ``own-slice-bench`` with
+       ``OWN_TOP=lagos_dmx_1200``, and the default four-state run against
+       release 1.3's log
+     - fixed, runs pass at both periods
