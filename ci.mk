@@ -26,6 +26,7 @@ ends_partial = tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL'
 .PHONY: ci-eco1-sources ci-bench-dmx ci-bench-slice ci-bench-eco1 ci-mutants-dmx ci-mutants-slice ci-mutants-eco1 ci-synth-dmx ci-early-dmx ci-early-slice
 .PHONY: ci-eco2-sources ci-bench-slice-eco2 ci-bench-dmx-eco2 ci-mutants-slice-eco2 ci-mutants-dmx-eco2 ci-eco2-slice-bench
 .PHONY: $(addprefix ci-checks-,$(CHECK_MODES))
+.PHONY: ci-grade ci-bench-grade ci-grade-place ci-early-grade-slice ci-grade-synth ci-early-grade-dmx
 
 ci:
 	@rm -rf $(CI)/summary $(CI)/logs
@@ -36,7 +37,7 @@ ci:
 	exit $$status
 
 ci-steps: ci-mutants ci-bench ci-model ci-checks ci-selftest ci-latency-selftest ci-handoff-selftest ci-equiv ci-early ci-floorplan \
-  ci-eco2-slice-bench
+  ci-eco2-slice-bench ci-grade
 
 # sign-off of the sources, and the error injection once the bench passes
 ci-bench: ci-bench-dmx ci-bench-slice ci-bench-eco1 ci-bench-slice-eco2 ci-bench-dmx-eco2
@@ -154,3 +155,26 @@ ci-early-dmx: ci-synth-dmx
 ci-floorplan: ci-place
 	$(call ci_step,floorplan,python3 scripts/check_floorplan.py $(BUILD)/lagos_slice/3_place.def \
 	  --config flow/lagos_slice/config.mk --start $(BUILD)/lagos_slice/2_floorplan.def)
+
+# the 1.2 GHz grade: its lock, design and bench at 0.833 ns, where test=jc_reject is a listed miss (signoff/pending),
+# then its partition placed in release 1.3's pins and both levels' early checks, after the release levels that it reads
+ci-grade: ci-bench-grade ci-early-grade-slice ci-early-grade-dmx
+
+ci-bench-grade: ci-eco2-sources
+	$(call ci_step,bench-grade,signoff run -j $(BENCH_THREADS) signoff/lagos_dmx_1200.toml --only lock,design,bench --out $(CI)/grade_bench \
+	  && tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL' && grep -q '^PASS  lock' $$log && grep -q '^PASS  design' $$log \
+	  && grep -q '^FAIL  bench .* 19 of 20 items passed' $$log && grep -q 'fail run/test=jc_reject:' $$log)
+
+ci-grade-place: ci-synth-dmx ci-eco2-sources
+	$(call ci_step,grade-place,$(MAKE) --no-print-directory -j1 grade-slice-place)
+
+ci-early-grade-slice: ci-grade-place
+	$(call ci_step,early-grade-slice,$(SIGNOFF) signoff/lagos_slice_1200.toml --early $(GRADE_BUILD)/lagos_slice/3_place.def \
+	  --out $(CI)/grade_slice_early && $(ends_partial))
+
+ci-grade-synth: ci-grade-place
+	$(call ci_step,grade-synth,$(MAKE) --no-print-directory -j1 grade-slice && $(grade_make) lagos_dmx-synth)
+
+ci-early-grade-dmx: ci-grade-synth
+	$(call ci_step,early-grade-dmx,$(SIGNOFF) signoff/lagos_dmx_1200.toml --early $(GRADE_BUILD)/lagos_dmx/synth/lagos_dmx.v \
+	  --out $(CI)/grade_dmx_early && $(ends_partial))
