@@ -16,6 +16,23 @@ lagos_dmx,setup_slack_ns,0.138054
 lagos_dmx,synth_cells,20001
 lagos_dmx,timed_endpoints,35186
 lagos_dmx,wire_length_um,220258
+lagos_dmx_1200,bench_cycles,98371
+lagos_dmx_1200,bench_latency_cycles,9
+lagos_dmx_1200,bench_line_gbps,435.4
+lagos_dmx_1200,bench_port_latency_ns,20.201
+lagos_dmx_1200,cell_area_um2,5404.18
+lagos_dmx_1200,core_area_um2,34480
+lagos_dmx_1200,die_area_um2,35299.9
+lagos_dmx_1200,excepted_endpoints,508
+lagos_dmx_1200,exceptions,10
+lagos_dmx_1200,hold_slack_ns,0.009421
+lagos_dmx_1200,max_delays_ns,0.83
+lagos_dmx_1200,period_ns,0.833
+lagos_dmx_1200,power_mw,141.918
+lagos_dmx_1200,setup_slack_ns,0.034685
+lagos_dmx_1200,synth_cells,19877
+lagos_dmx_1200,timed_endpoints,35258
+lagos_dmx_1200,wire_length_um,255040
 lagos_dmx_eco1,bench_cycles,87038
 lagos_dmx_eco1,bench_latency_cycles,9
 lagos_dmx_eco1,bench_line_gbps,435.4
@@ -67,6 +84,23 @@ lagos_slice,setup_slack_ns,0.081306
 lagos_slice,synth_cells,8790
 lagos_slice,timed_endpoints,16964
 lagos_slice,wire_length_um,57200.8
+lagos_slice_1200,bench_cycles,98371
+lagos_slice_1200,bench_latency_cycles,9
+lagos_slice_1200,bench_line_gbps,435.4
+lagos_slice_1200,bench_port_latency_ns,20.201
+lagos_slice_1200,cell_area_um2,2371.32
+lagos_slice_1200,core_area_um2,3791.21
+lagos_slice_1200,die_area_um2,4112.78
+lagos_slice_1200,excepted_endpoints,820
+lagos_slice_1200,exceptions,10
+lagos_slice_1200,hold_slack_ns,0.013404
+lagos_slice_1200,max_delays_ns,0.83
+lagos_slice_1200,period_ns,0.833
+lagos_slice_1200,power_mw,6.92687
+lagos_slice_1200,setup_slack_ns,0.050657
+lagos_slice_1200,synth_cells,8840
+lagos_slice_1200,timed_endpoints,17004
+lagos_slice_1200,wire_length_um,63155.3
 lagos_slice_eco2,bench_cycles,87106
 lagos_slice_eco2,bench_latency_cycles,9
 lagos_slice_eco2,bench_line_gbps,435.4
