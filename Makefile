@@ -343,12 +343,14 @@ SIGNOFF_THREADS_lagos_dmx_eco1 ?= 4
 SIGNOFF_THREADS_lagos_dmx_eco2 ?= 8
 .PHONY: signoff signoff-all signoff-partitions signoff-tops $(addprefix signoff-,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS))
 .PHONY: signoff-own-eco1 signoff-own-eco2
-signoff: $(BUILD)/lagos_slice/6_final.gds $(BUILD)/lagos_slice/6_final.def $(SLICE_VIEWS) $(TOP)/6_final.gds $(TOP)/6_final.def \
+signoff: release-layouts
+	$(MAKE) --no-print-directory -k -j5 signoff-all
+.PHONY: release-layouts
+release-layouts: $(BUILD)/lagos_slice/6_final.gds $(BUILD)/lagos_slice/6_final.def $(SLICE_VIEWS) $(TOP)/6_final.gds $(TOP)/6_final.def \
   $(BUILD)/eco1/sources.done $(BUILD)/eco1/synth/lagos_dmx.v $(BUILD)/eco1/6_final.gds $(BUILD)/eco1/6_final.def \
   $(BUILD)/eco2/sources.done $(BUILD)/eco2/synth/lagos_slice.v $(BUILD)/eco2/slice/6_final.gds $(BUILD)/eco2/slice/6_final.def \
   $(BUILD)/eco2/slice/abstract/lagos_slice.lef $(BUILD)/eco2/slice/abstract/lagos_slice_typical.lib \
   $(BUILD)/eco2/slice/abstract/lagos_slice_fast.lib $(BUILD)/eco2/top/6_final.gds $(BUILD)/eco2/top/6_final.def
-	$(MAKE) --no-print-directory -k -j5 signoff-all
 signoff-all: $(addprefix signoff-,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)) signoff-own-eco1 signoff-own-eco2
 signoff-partitions: $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
 signoff-tops: $(addprefix signoff-,$(SIGNOFF_TOPS))

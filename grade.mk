@@ -39,9 +39,10 @@ grade-top: grade-slice $(GRADE_BUILD)/lagos_dmx/release_pins.tcl
 	$(grade_make) lagos_dmx-final lagos_dmx-trunk lagos_dmx-pictures
 
 # release 1.4: both grade configurations, the partition first since the top reads its run, then the grade's
-# own checks. Each run has the machine to itself, so its thread count is pinned at 14 of 15 cores.
+# own checks. Each run has the machine to itself, so its thread count is pinned: 14 of 15 cores for the
+# partition, and 12 for the top, whose runs need the most memory.
 SIGNOFF_THREADS_lagos_slice_1200 ?= 14
-SIGNOFF_THREADS_lagos_dmx_1200 ?= 14
+SIGNOFF_THREADS_lagos_dmx_1200 ?= 12
 .PHONY: signoff-grade signoff-lagos_slice_1200 signoff-lagos_dmx_1200 signoff-own-grade
 signoff-grade: grade-slice grade-top $(ECO2_TOP)/6_final.def
 	$(MAKE) --no-print-directory signoff-own-grade
