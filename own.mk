@@ -167,7 +167,7 @@ own-selftest: own-inputs
 	  EXTRA_CONSTRAINTS=tests/cases/flat_slow_partition_gates.sdc $(call flat_inputs,$(SLOW_CORNER)) \
 	  $(LAYOUT) scripts/flat_timing.tcl,flat_timing_gates,^FAIL core_clk skew in u_slice2)
 	@$(call expect_failure,CORNER_NAME=$(SLOW_CORNER) CORNER_ROLE=slow LIBERTY="$(slow_LIBS)" \
-	  EXTRA_CONSTRAINTS=tests/cases/flat_slow_read_word.sdc $(call flat_inputs,$(SLOW_CORNER)) \
+	  EXTRA_CONSTRAINTS=tests/own_cases/flat_slow_read_word.sdc $(call flat_inputs,$(SLOW_CORNER)) \
 	  $(LAYOUT) scripts/flat_timing.tcl,flat_timing_family,^FAIL family: register read word)
 	@$(call expect_failure,CORNER_NAME=$(SLOW_CORNER) CORNER_ROLE=slow LIBERTY="$(slow_LIBS)" \
 	  $(call flat_inputs,$(SLOW_CORNER)) SLICE_PARASITICS=tests/cases/missing.spef \
