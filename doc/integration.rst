@@ -401,3 +401,61 @@ resets and the hold as before. Release 1.2 required ``rx_rst_n<k>`` with the
 clock running before a slice whose clock had stopped in service returned to
 service. Release 1.3 needs no such reset, because the slice is reset through
 its hold as soon as its clock runs.
+
+Speed grade 1200 (release 1.4)
+------------------------------
+
+Release 1.4 is a second speed grade of the same block, with ``core_clk`` at
+1.2 GHz (0.833 ns). Its function, registers, ports and every port's cycle
+behaviour are release 1.3's, and ``rx_clk<k>`` (850 MHz) and ``reg_clk``
+(125 MHz) are unchanged. Both levels were synthesized and laid out again from
+release 1.3's RTL in release 1.3's outline. Each level's LEF carries release
+1.3's outline and pins (the partition's is byte-identical to release 1.3's),
+so the grade drops into a floorplan built for release 1.3. Its 10-cycle
+latency is 8.33 ns, and its lanes carry 614 Gb/s.
+
+The port budgets are release 1.0's in ns. The lane outputs therefore leave
+335 ps of the 0.833 ns cycle to the block, against about 100 ps of clock to
+output and buffer. The budgets count from the block's mean clock arrival, as
+in release 1.3.
+
+=======================================  ============================  ==========================
+figure                                   grade 1200                    release 1.3
+=======================================  ============================  ==========================
+``core_clk`` period                      0.833 ns                      0.941 ns
+``core_clk`` mean arrival, top registers 298.6 ps SS, 173.9 ps FF      298 ps SS, 174 ps FF
+``reg_clk`` mean arrival                 126.6 ps SS, 70.9 ps FF       109 ps SS, 61 ps FF
+``core_clk`` sinks, both levels          309 to 380 ps SS, 175 to      309 to 354 ps SS, 174 to
+                                         226 ps FF                     214 ps FF
+``core_clk`` skew across the levels      71 ps SS, 51 ps FF            45 ps SS, 40 ps FF
+``rx_clk<k>`` insertion from the pin     255 ps SS, 154 ps FF          261 ps SS
+gate output spread                       18.0 ps SS, 9.0 ps FF         14.6 ps SS
+static IR drop, top / partition          1.29% / 0.51% of 0.63 V       1.15% / 0.50%
+power, whole block                       141.9 mW                      129.7 mW
+power, each partition                    6.93 mW                       7.04 mW
+=======================================  ============================  ==========================
+
+The arrivals, skews and insertions come from the project's flat timing of
+both routed levels, and the gate spread from the routed top's trunk report.
+Power and IR drop are those of sign-off at its power corner on the bench's
+workload, with the SRAM power resting on their typical-only view. The
+region latencies of the grade's routed top, at SS and FF, are in the trunk
+report delivered with its views (``make grade-handoff``):
+
+==========  ==============  ==============
+region      mean at SS      mean at FF
+==========  ==============  ==============
+deskew      326.7 ps        186.7 ps
+crossbar    333.1 ps        189.1 ps
+demapper    327.4 ps        184.8 ps
+lanes       315.3 ps        174.8 ps
+ungated     335.0 ps        188.3 ps
+enables     86.6 ps         49.5 ps
+==========  ==============  ==============
+
+The block keeps ``core_clk`` faster than every ``rx_clk<k>`` with a wider
+margin than release 1.3, so the relations of "Clocks" hold. The grade's own
+sign-off lists one miss that is not the layout's: the locked bench's
+``test=jc_reject`` fails at 0.833 ns on the bench's own search for the alarm
+time, while the design sets JC_REJECT and ALARM.JC_CRC in the same cycles as
+at 0.941 ns (record "Release 1.4").

@@ -80,6 +80,22 @@ C1 and C2 were judged by partial sign-off runs (logic and timing checks), and
 C2 again by a whole run that recorded its figures. The router left no
 violation after detailed routing in either.
 
+The 1.2 GHz grade, ``lagos_slice_1200`` and ``lagos_dmx_1200``
+------------------------------------------------------------------
+
+=====  ========  =========  =================  ==========  ========  ===  ==============================
+run    commit    level      core_clk WNS       hold        overflow  DRC  die (um)
+                            / TNS
+=====  ========  =========  =================  ==========  ========  ===  ==============================
+G1     04f73c3   partition  +50.7 / 0          +13.4       0         0    115.4 x 35.6
+G1     04f73c3   top        +34.7 / 0          +9.4        96 (*)    0    224.6 x 157.1
+=====  ========  =========  =================  ==========  ========  ===  ==============================
+
+G1 was judged by whole sign-off runs of both levels (the top's power, IR and
+levels again once the partition's report stood), and by the own checks at
+0.833 ns. Both runs fail only on the locked bench's ``test=jc_reject`` and
+what follows from it (see "Release 1.4").
+
 n/r: not run. Overflow is that of global routing; DRC is the router's count
 after detailed routing. (*) the router's final global-route count of tracks
 over capacity, with no gcell edge short of tracks; detailed routing left no
@@ -111,6 +127,9 @@ release 1.2        "Release 1.2"
 D1                 "ECO 2: receive clock monitor and write-side reset handshake"
 release 1.3        "Release 1.3" (one release run of all five configurations at
                    6f43262)
+G1                 "G1: the 1.2 GHz grade's first layout"
+release 1.4        "Release 1.4" (one release run of both grade configurations at
+                   b469c8a)
 =================  ==================================================================
 
 Cell counts
