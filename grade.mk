@@ -39,15 +39,17 @@ grade-top: grade-slice $(GRADE_BUILD)/lagos_dmx/release_pins.tcl
 	$(grade_make) lagos_dmx-final lagos_dmx-trunk lagos_dmx-pictures
 
 # release 1.4: both grade configurations, the partition first since the top reads its run, then the grade's
-# own checks. Each run has the machine to itself, so its thread count is pinned: 14 of 15 cores for the
-# partition, and 12 for the top, whose runs need the most memory.
+# own checks. Each step runs whatever the verdict before it, because the top's levels check reads the
+# partition's report as it stands, and the target fails if any step failed. Each run has the machine to
+# itself, so its thread count is pinned: 14 of 15 cores for the partition, and 12 for the top, whose runs
+# need the most memory.
 SIGNOFF_THREADS_lagos_slice_1200 ?= 14
 SIGNOFF_THREADS_lagos_dmx_1200 ?= 12
 .PHONY: signoff-grade signoff-lagos_slice_1200 signoff-lagos_dmx_1200 signoff-own-grade
 signoff-grade: grade-slice grade-top $(ECO2_TOP)/6_final.def
-	$(MAKE) --no-print-directory signoff-own-grade
-signoff-lagos_dmx_1200: signoff-lagos_slice_1200
-signoff-own-grade: signoff-lagos_dmx_1200
+	@status=0; for step in signoff-lagos_slice_1200 signoff-lagos_dmx_1200 signoff-own-grade; do \
+	  $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+signoff-own-grade:
 	$(MAKE) --no-print-directory own-checks OWN_TOP=lagos_dmx_1200 > $(BUILD)/own_lagos_dmx_1200.log 2>&1; \
 	  status=$$?; cat $(BUILD)/own_lagos_dmx_1200.log; exit $$status
 signoff-lagos_slice_1200 signoff-lagos_dmx_1200: signoff-%:
