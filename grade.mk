@@ -89,7 +89,8 @@ $(GRADE_BUILD)/lagos_dmx/stages.rpt: $(GRADE_BUILD)/lagos_dmx/6_final.odb script
 GRADE_HANDOFF = $(BUILD)/handoff_$(GRADE)
 lef_pins = sed -n '/^  SIZE /p;/^  PIN /,/^  END /p' $(1)
 .PHONY: grade-handoff
-grade-handoff: grade-slice grade-top handoff
+handoff: $(if $(filter $(GRADE_HANDOFF),$(HANDOFF)),,grade-handoff)
+grade-handoff: grade-slice grade-top $(HANDOFF)/manifest.txt
 	$(MAKE) --no-print-directory HANDOFF=$(GRADE_HANDOFF) RELEASE_TOP=$(GRADE_BUILD)/lagos_dmx RELEASE_SLICE=$(GRADE_BUILD)/lagos_slice \
 	  RELEASE_GDS=$(GRADE_BUILD)/lagos_dmx/6_final.gds lagos_slice_SDC=constraints/lagos_slice_$(GRADE).sdc \
 	  lagos_dmx_SDC=constraints/lagos_dmx_$(GRADE).sdc OWN_TOP=lagos_dmx_$(GRADE) handoff
