@@ -82,6 +82,12 @@ register read word                             -2.2              +95.9
 ``cf_`` overhead select into the partitions    +86.8 (flat)      +95.0
 =============================================  ================  ============
 
+The families are given from the routed levels. The project's flat timing was
+also run on the placed databases (``OWN_STAGE=placed``), but before the tree
+it has no clock network to propagate, and it reported hold misses of up to
+10 ns on every register, so its placed figures say nothing about the
+families. Each level's own placement slack is in the table above.
+
 The plan expected about -17, -13, -2 and -28 ps. Release 1.3's flat figures
 lie higher because the plan read the first two from earlier runs and the
 fourth against the partition's own 393 ps input budget, not flat. In the
