@@ -111,9 +111,9 @@ figure at SS                         value                          run
 ===================================  =============================  ===========
 IR drop, top                         1.15% (7.2 mV), worst rail     sign-off T10
 IR drop, partition                   0.50% (3.1 mV), worst rail     sign-off P7
-power, whole block                   129.5 mW at TT                 release run of T10
-power, top without partitions        101.5 mW at TT                 sign-off T10
-power, each partition                7.01 mW at TT                  sign-off P7
+power, whole block                   129.5 mW at SS                 release run of T10
+power, top without partitions        101.5 mW at SS                 sign-off T10
+power, each partition                7.01 mW at SS                  sign-off P7
 power, each SRAM                     5.41 mW at least               sign-off T10
 ===================================  =============================  ===========
 

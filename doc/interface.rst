@@ -52,7 +52,9 @@ BIP-8 is the even bit-interleaved parity over the OPU area (bytes 14 and 15
 of each overhead word and every payload byte) of frame i after descrambling,
 and is carried in row 0 byte 8 of frame i+2. The number of bit positions in
 which the received and the computed BIP-8 differ (0 to 8) is the BIP-8 error
-count of that frame.
+count of that frame. BIP-8 of frame i is checked at the start of frame i+2 when
+the slice is then in frame and its frame position has stayed locked since the
+start of frame i. The frame in which the FAS is found counts.
 
 Tributary slots
 ---------------
@@ -115,6 +117,9 @@ rx_rst_n<k>     in   async     receive reset of slice k, active low
 reg_clk         in             register port clock, 125 MHz (8.0 ns)
 reg_rst_n       in   async     register port reset, active low
 ==============  ===  ========  =============================================
+
+Only the rated frequencies in the table are supported. The block is timed
+and verified at them, and neither a faster nor a slower clock is specified.
 
 Slice inputs (k = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,7 +252,8 @@ ID                  31:0     ID               RO      0x4C474D58
 CONTROL             0        DP_ENABLE        RW      0            datapath (deskew, crossbar, demapper) in
                                                                    service
 CONTROL             2:1      SERVICE          RW      0            0 OTUC4 (slices 0 to 3), 1 OTUC3 (slices 0 to
-                                                                   2), 2 and 3 OTUC2 (slices 0 and 1)
+                                                                   2), 2 and 3 OTUC2 (slices 0 and 1; a change
+                                                                   between 2 and 3 has no effect)
 ALARM_FRAMES        11:0     FRAMES           RW      2584         frame periods that OOF lasts before LOF is
                                                                    set and IF before it clears, and frames that
                                                                    the multiframe stays unlocked before LOM is
@@ -271,7 +277,9 @@ JC_REJECT           c        REJECT<c>        W1C     0            the JC set of
 SKEW                8k+7:8k  SKEW<k>          RO      0            words by which slice k led the last slice at
                                                                    the last alignment, counted after the clock
                                                                    crossings (within 2 words of the skew at the
-                                                                   pins), 0 for a slice out of service
+                                                                   pins when the receive clocks have the same
+                                                                   period), 0 for a slice that was out of service
+                                                                   at that alignment
 BIP_COUNT<k>        31:0     COUNT            RC      0            BIP-8 errors of slice k, saturating at
                                                                    0xFFFFFFFF
 OH_CTRL             1:0      SLICE            RW      0            a write selects the slice and requests a
@@ -281,7 +289,8 @@ OH_DATA<w>          31:0     DATA             RO      none         overhead byte
                                                                    byte 4w in bits 31:24
 CLIENT_CTRL<c>      0        ENABLE           RW      0            client c enabled
 CLIENT_STATUS<c>    9:0      CM               RO      0            Cm in use
-CLIENT_STATUS<c>    16       CM_VALID         RO      0            Cm was accepted since the last alignment
+CLIENT_STATUS<c>    16       CM_VALID         RO      0            Cm was accepted since the last alignment,
+                                                                   cleared when alignment is lost
 CLIENT_STATUS<c>    17       ACTIVE           RO      0            ENABLE is in effect, CM_VALID is set and the
                                                                    slices are aligned
 CLIENT_STATUS<c>    18       II               RO      0            II of the last accepted JC
@@ -293,8 +302,8 @@ MSI<e>              7:0      MSI              RO      0            received MSI 
 
 Only clients below ``NUM_CLIENTS`` have CLIENT_CTRL and CLIENT_STATUS
 registers, and the others read 0. A slot map entry that names a client at or
-above ``NUM_CLIENTS``, or whose IN_USE is 0, is unassigned, and the words of
-that slot are dropped.
+above ``NUM_CLIENTS``, whose IN_USE is 0, or whose slice is out of service, is
+unassigned, and the words of that slot are dropped.
 
 STATUS follows the slices, a few ``core_clk`` cycles behind them. After all
 resets every slice is out of frame, so OOF reads 0xF until the slices have
@@ -339,15 +348,17 @@ datapath leaving service and a client being disabled keep its bits. Write data
 bit 15 is read by this register alone.
 
 SKEW, MSI and CLIENT_STATUS belong to the datapath and read 0 while the
-datapath is out of service. After a new alignment, CM_VALID is clear while
+datapath is out of service. When alignment is lost, CM_VALID clears, while
 CM, II and DI keep their last values.
 
 The overhead snapshot holds the 64 overhead bytes (word 0 of rows 0 to 3,
-descrambled, FAS included) of one frame that the slice received in frame,
-byte 16 r + b being byte b of row r. OH_DATA has no reset value and is
-defined once a snapshot of the selected slice has been taken. A write to
-OH_CTRL sets BUSY, and the slice serves the request at the first frame start
-that follows a whole frame received in frame, taking that frame. BUSY clears
+descrambled, FAS included) of one whole frame received with its frame
+position locked, byte 16 r + b being byte b of row r. OH_DATA has no reset
+value and is defined once a snapshot of the selected slice has been taken. A
+write to OH_CTRL sets BUSY, and the slice serves the request at the first
+frame start at which the slice is in frame and that follows a whole frame
+received with its frame position locked, taking that frame. After OOF this is
+the frame in which the FAS was found. BUSY clears
 within about 2.5 us of the write for a slice in frame, and stays set while the
 slice is out of frame or out of service.
 
@@ -410,10 +421,10 @@ Alignment is checked at every frame start: each in-service slice's frame
 start must be read in the same cycle. The following stop reading, clear
 ALIGNED, squelch every client and start a new alignment: a frame start
 mismatch, an in-service slice entering OOF or with RX_RESET at 1 (a reset or
-a lost receive clock), a change of SERVICE or DP_ENABLE, and a deskew
-overflow. REALIGN is set when alignment is
-lost while ALIGNED was set, which includes a change of SERVICE and the
-clearing of DP_ENABLE.
+a lost receive clock), a change of the slices in service or of DP_ENABLE, and
+a deskew overflow. REALIGN is set when alignment is lost while ALIGNED was
+set, which includes a change of the slices in service and the clearing of
+DP_ENABLE.
 
 A slice that loses or gains a word is caught at its next frame start, where
 its frame start no longer meets the others. A slice whose byte alignment
@@ -803,15 +814,21 @@ Out of frame (OOF), the aligner searches every byte offset for the FAS. When
 it finds one, it locks that offset and frame position, and goes in frame (IF)
 if the FAS is found again at the same place one frame later, else it searches
 again. In frame, a FAS in error at the expected place in 5 consecutive frames
-returns it to OOF. The bytes compared are all six FAS bytes.
+returns it to OOF. The bytes compared are all six FAS bytes. After a failed
+confirmation or the fifth errored FAS, the search starts from the next port
+word, so a FAS that begins in the port word of the failed frame start is
+found a frame later.
 
 Loss of frame (LOF) is set when OOF has lasted ALARM_FRAMES frame periods
 (counted in units of 956 words received) and cleared when IF has lasted as
-long. The multiframe is locked after two consecutive frames whose MFAS is the
-previous one plus 1, and lost after 5 consecutive frames whose MFAS is not.
-Loss of multiframe (LOM) is set when the multiframe has been unlocked for
-ALARM_FRAMES frames while in frame, and cleared when it has been locked as
-long. OMFI is locked and lost by the same rule with a count modulo 20.
+long. The LOF count starts at the first word received out of frame, and its
+clear count at the first word in frame. The multiframe is locked after two
+consecutive frames whose MFAS is the previous one plus 1, and lost after 5
+consecutive frames whose MFAS is not. Loss of multiframe (LOM) is set when
+the multiframe has been unlocked for ALARM_FRAMES frames while in frame, and
+cleared when it has been locked as long. The LOM count starts with the frame
+in which the lock is lost, which counts as the first, and its clear count
+with the frame in which it locks. OMFI is locked and lost by the same rule with a count modulo 20.
 Because OMFI is received in row 3, the OMFI 0 mark on a frame start comes
 from the OMFI of the previous frame plus 1. While locked, the MFAS and OMFI
 marks follow the expected count (the locked value plus 1 each frame), so a

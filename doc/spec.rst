@@ -135,9 +135,9 @@ are described in "ECO 2: receive clock monitor and write-side reset
 handshake" below.
 
 A slice out of service is held on the core side by ``cf_hold`` alone. Its
-FIFO read side stays in reset and the deskew ignores its words, so its SKEW,
-BIP_COUNT and words read 0, and the slices in service run as with every clock
-running. Its OOF, LOF and LOM bits in STATUS and ALARM, its BUSY and its
+FIFO read side stays in reset and the deskew ignores its words, so its
+BIP_COUNT and words read 0, and its SKEW from the next alignment, and the
+slices in service run as with every clock running. Its OOF, LOF and LOM bits in STATUS and ALARM, its BUSY and its
 OH_DATA come from the stopped side and are not defined. A write to OH_CTRL
 for it completes, and BUSY then changes with each such write and clears only
 once the slice is in service, clocked and in frame.

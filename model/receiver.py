@@ -84,14 +84,14 @@ def find_frames(stream):
     while True:
         found = raw.find(FAS, position)
         if found < 0 or found + FRAME_BYTES + len(FAS) > len(raw):
-            segments.append(("oof", len(raw)))
+            segments.append(("oof", len(raw), None))
             return segments
         confirm = found + FRAME_BYTES
         if raw[confirm:confirm + len(FAS)] != FAS:
             position = confirm + 1
             continue
 
-        segments.append(("oof", confirm))
+        segments.append(("oof", confirm, found))
         start = confirm
         errored = 0
         while start + len(FAS) <= len(raw):
@@ -135,8 +135,12 @@ def receive_slice(rx_data, rx_valid, alarm_frames=ALARM_FRAMES_RESET):
                 count += length
             mfas_lock.clear()
             omfi_lock.clear()
-            run = []
             previous_omfi_mark = False
+            # the frame in which the FAS was found counts for BIP-8
+            found = segment[2]
+            run = []
+            if found is not None:
+                run.append(bip8(stream[found:found + FRAME_BYTES] ^ keystream[:FRAME_BYTES]))
             continue
 
         start, fas_errored = segment[1], segment[2]

@@ -203,6 +203,16 @@ class Deskew(unittest.TestCase):
 
 
 class Framing(unittest.TestCase):
+    def test_bip_of_frame_with_fas_found(self):
+        clients = [otuc.Client(0, [7], 500)]
+        transmitter = otuc.Transmitter(clients, 250, 0)
+        transmitter.bip_errors[(2, 1)] = 0b00010010
+        transmitter, outputs, top = simulate(clients, 12, transmitter=transmitter)
+        frames = outputs[1].frames
+        self.assertEqual(frames[0].mfas, 251)
+        self.assertEqual([frame.bip_errors for frame in frames[:3]], [0, 2, 0])
+        self.assertEqual(sum(frame.bip_errors for frame in frames), 2)
+
     def test_slip_and_reframe(self):
         clients = [otuc.Client(0, [1], 900)]
         slip = 9 * otuc.FRAME_BYTES + 5000
