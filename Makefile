@@ -372,3 +372,4 @@ include handoff.mk
 include eco.mk
 include eco2.mk
 include grade.mk
+include eco3.mk

@@ -9,8 +9,9 @@ grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) \
   lagos_slice_RTL="$(ECO2_SLICE_RTL)" lagos_dmx_RTL="$(ECO2_RTL)" \
   lagos_slice_PINS=$(GRADE_BUILD)/lagos_slice/release_pins.tcl lagos_dmx_PINS=$(GRADE_BUILD)/lagos_dmx/release_pins.tcl
 
-# release 1.3's pins, from its partition after ECO 2 and its top after ECO 1, which the grade keeps
-$(GRADE_BUILD)/lagos_slice/release_pins.tcl: $(ECO2_SLICE)/6_final.odb $(SCRIPTS)/write_pins.tcl
+# release 1.3's pins, which the grade keeps: the partition's from release 1.0's partition, whose pins ECO 2
+# kept, and the top's from its top after ECO 1
+$(GRADE_BUILD)/lagos_slice/release_pins.tcl: $(SLICE)/6_final.odb $(SCRIPTS)/write_pins.tcl
 	@mkdir -p $(@D)
 	DATABASE=$< PINS=$@ $(LAYOUT) $(SCRIPTS)/write_pins.tcl > $@.log 2>&1
 

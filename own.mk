@@ -1,17 +1,20 @@
 # the top that the checks read: lagos_dmx as released, lagos_dmx_eco1, the top after ECO 1, lagos_dmx_eco2,
-# that top with the partition after ECO 2, or lagos_dmx_1200, the 1.2 GHz grade's top on its own partition
+# that top with the partition after ECO 2, lagos_dmx_1200, the 1.2 GHz grade's top on its own partition, or
+# lagos_dmx_eco3, release 1.5's top on its own partition
 OWN_TOP ?= lagos_dmx
 OWN_GRADE = $(if $(filter lagos_dmx_1200,$(OWN_TOP)),1200)
-OWN_SLICE = $(if $(filter lagos_dmx_eco2,$(OWN_TOP)),lagos_slice_eco2,$(if $(OWN_GRADE),lagos_slice_$(OWN_GRADE),lagos_slice))
+# a top laid out again from its own synthesis, with its own partition, constraints and settings
+OWN_AGAIN = $(if $(OWN_GRADE),$(OWN_GRADE),$(if $(filter lagos_dmx_eco3,$(OWN_TOP)),eco3))
+OWN_SLICE = $(if $(filter lagos_dmx_eco2,$(OWN_TOP)),lagos_slice_eco2,$(if $(OWN_AGAIN),lagos_slice_$(OWN_AGAIN),lagos_slice))
 # the patched copies of the RTL and the bench that the simulations read
-OWN_SOURCES = $(if $(filter lagos_dmx_eco1,$(OWN_TOP)),$(BUILD)/eco1,$(if $(filter lagos_dmx_eco2 lagos_dmx_1200,$(OWN_TOP)),$(BUILD)/eco2))
+OWN_SOURCES = $(if $(filter lagos_dmx_eco1,$(OWN_TOP)),$(BUILD)/eco1,$(if $(filter lagos_dmx_eco2 lagos_dmx_1200,$(OWN_TOP)),$(BUILD)/eco2,$(if $(filter lagos_dmx_eco3,$(OWN_TOP)),$(BUILD)/eco3)))
 OWN = $(BUILD)/own$(if $(filter-out lagos_dmx,$(OWN_TOP)),_$(OWN_TOP))
 # the grade's levels, constraints and flow settings, and its core_clk period for the simulations
-OWN_LEVELS = $(if $(OWN_GRADE),$(BUILD)/g$(OWN_GRADE),$(BUILD))
-OWN_SLICE_SDC = $(if $(OWN_GRADE),constraints/lagos_slice_$(OWN_GRADE).sdc,$(lagos_slice_SDC))
+OWN_LEVELS = $(if $(OWN_GRADE),$(BUILD)/g$(OWN_GRADE),$(if $(OWN_AGAIN),$(BUILD)/$(OWN_AGAIN),$(BUILD)))
+OWN_SLICE_SDC = $(if $(OWN_AGAIN),constraints/lagos_slice_$(OWN_AGAIN).sdc,$(lagos_slice_SDC))
 OWN_TOP_SDC = $(if $(OWN_GRADE),constraints/lagos_dmx_$(OWN_GRADE).sdc,$(lagos_dmx_SDC))
-OWN_SLICE_CONFIG = $(if $(OWN_GRADE),flow/lagos_slice_$(OWN_GRADE)/config.mk,flow/lagos_slice/config.mk)
-OWN_TOP_CONFIG = $(if $(OWN_GRADE),flow/lagos_dmx_$(OWN_GRADE)/config.mk,flow/lagos_dmx/config.mk)
+OWN_SLICE_CONFIG = $(if $(OWN_AGAIN),flow/lagos_slice_$(OWN_AGAIN)/config.mk,flow/lagos_slice/config.mk)
+OWN_TOP_CONFIG = $(if $(OWN_AGAIN),flow/lagos_dmx_$(OWN_AGAIN)/config.mk,flow/lagos_dmx/config.mk)
 OWN_PERIOD_NS = $(if $(OWN_GRADE),0.833,0.941)
 SCAN_SIM = tools/scan_sim.sh
 # final: the sign-off runs' netlists and parasitics; placed: written here from the placed databases
@@ -22,14 +25,14 @@ SLICE_LEF = $(if $(filter lagos_slice_eco2,$(OWN_SLICE)),$(BUILD)/eco2/slice/abs
 CELL_LIBS_SLOW = $(filter-out $(SRAM_LIB),$(slow_LIBS))
 
 ifeq ($(OWN_STAGE),placed)
-own_netlist = $(OWN)/placed/$(1:_$(OWN_GRADE)=).v
-own_parasitics = $(OWN)/placed/$(1:_$(OWN_GRADE)=).spef
-own_def = $(OWN_LEVELS)/$(1:_$(OWN_GRADE)=)/3_place.def
+own_netlist = $(OWN)/placed/$(1:_$(OWN_AGAIN)=).v
+own_parasitics = $(OWN)/placed/$(1:_$(OWN_AGAIN)=).spef
+own_def = $(OWN_LEVELS)/$(1:_$(OWN_AGAIN)=)/3_place.def
 OWN_INPUTS = $(OWN)/placed/lagos_slice.v $(OWN)/placed/lagos_dmx.v
 else ifeq ($(OWN_STAGE),final)
 own_netlist = $(BUILD)/signoff/$(1)/layout/final.v
 own_parasitics = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
-own_def = $(if $(filter lagos_dmx_eco1 lagos_dmx_eco2,$(1)),$(BUILD)/eco1,$(if $(filter lagos_slice_eco2,$(1)),$(BUILD)/eco2/slice,$(if $(filter %_1200,$(1)),$(BUILD)/g1200/$(1:_1200=),$(BUILD)/$(1))))/6_final.def
+own_def = $(if $(filter lagos_dmx_eco1 lagos_dmx_eco2,$(1)),$(BUILD)/eco1,$(if $(filter lagos_slice_eco2,$(1)),$(BUILD)/eco2/slice,$(if $(filter %_1200,$(1)),$(BUILD)/g1200/$(1:_1200=),$(if $(filter %_eco3,$(1)),$(BUILD)/eco3/$(1:_eco3=),$(BUILD)/$(1)))))/6_final.def
 OWN_INPUTS =
 else
 $(error OWN_STAGE is final or placed, not $(OWN_STAGE))
@@ -49,7 +52,7 @@ endef
 .PHONY: own-slice-bench
 
 OWN_CHECKS = own-flat-timing-slow own-flat-timing-fast own-flat-timing-shift-slow own-flat-timing-shift-fast own-gate-spread own-gated-share own-slvt-share own-sram-power \
-  own-channels own-floorplan own-scan-slice own-scan-dmx own-x-reset own-random-start $(if $(OWN_GRADE),own-slice-bench)
+  own-channels own-floorplan own-scan-slice own-scan-dmx own-x-reset own-random-start $(if $(OWN_AGAIN),own-slice-bench)
 
 # every check runs, and the summary names those that failed
 own-checks:
@@ -147,9 +150,10 @@ own-random-start: $(if $(OWN_SOURCES),$(OWN_SOURCES)/lagos_dmx_tb.f)
 	$(call own_run,random_start,$(if $(OWN_SOURCES),RANDOM_START_FILES=$(OWN_SOURCES)/lagos_dmx_tb.f) \
 	  PERIOD_NS=$(OWN_PERIOD_NS) tests/random_start.sh)
 
-# the partition's own bench, the only one that sees a stale fifo word, at the grade's period
-own-slice-bench: $(BUILD)/eco2/slice_bench/patched.f
-	$(call own_run,slice_bench,PERIOD_NS=$(OWN_PERIOD_NS) tests/partition_bench.sh $(BUILD)/eco2/slice_bench/patched.f)
+# the partition's own bench, the only one that sees a stale fifo word, at the level's period
+OWN_SLICE_BENCH = $(if $(filter eco3,$(OWN_AGAIN)),$(BUILD)/eco3/slice_bench.f,$(BUILD)/eco2/slice_bench/patched.f)
+own-slice-bench: $(OWN_SLICE_BENCH)
+	$(call own_run,slice_bench,PERIOD_NS=$(OWN_PERIOD_NS) tests/partition_bench.sh $(OWN_SLICE_BENCH))
 
 # each check fails on its bad case, and says why
 OWN_SELFTEST = $(OWN)/selftest
