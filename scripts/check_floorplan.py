@@ -14,7 +14,6 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", __file__, *sys.argv[1:]])
 
 UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.03
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.1
 CHAIN_LIMIT = 512
@@ -223,12 +222,24 @@ def check_utilization(report, block, start_block, level, halo):
     free = area(core) - partitions
     share = (cells + macros) / free if free > 0 else 0.0
     stage = "the floorplan" if start_block else "this layout"
+    # the die is drawn on the site and row grid, so the target is met to within one step of each edge that
+    # sizing sets: the partition's width and height, and the top's width, since its height is the column's
+    site = block.getRows()[0].getSite() if block.getRows() else None
+    if site is None:
+        report.check("utilization", ["no rows, so no site grid for the tolerance"], "")
+        return
+    step = microns(block, site.getWidth()) * (core[3] - core[1])
+    steps = "one site of the die's width"
+    if level != "lagos_dmx":
+        step += microns(block, site.getHeight()) * (core[2] - core[0])
+        steps = "one site and one row of the die"
+    tolerance = UTILIZATION * step / free if free > 0 else 0.0
     faults = []
-    if abs(share - UTILIZATION) > UTILIZATION_TOLERANCE + 1e-9:
-        faults.append(f"{100 * share:.1f}% at {stage}, wanted {100 * UTILIZATION:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f}"
+    if abs(share - UTILIZATION) > tolerance + 1e-9:
+        faults.append(f"{100 * share:.2f}% at {stage}, wanted {100 * UTILIZATION:.0f}% +/- {100 * tolerance:.2f} points, {steps}"
                       f" (cells {cells:.0f} um2, macros {macros:.0f} um2, free core {free:.0f} um2)")
-    report.check("utilization", faults, f"{100 * share:.1f}% at {stage}, cells {cells:.0f} um2 and macros {macros:.0f} um2"
-                 f" in {free:.0f} um2 of core")
+    report.check("utilization", faults, f"{100 * share:.2f}% at {stage} (52% +/- {100 * tolerance:.2f}), cells {cells:.0f} um2"
+                 f" and macros {macros:.0f} um2 in {free:.0f} um2 of core")
 
 
 def check_outline(report, block, level):
