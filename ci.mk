@@ -27,6 +27,8 @@ ends_partial = tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL'
 .PHONY: ci-eco2-sources ci-bench-slice-eco2 ci-bench-dmx-eco2 ci-mutants-slice-eco2 ci-mutants-dmx-eco2 ci-eco2-slice-bench
 .PHONY: $(addprefix ci-checks-,$(CHECK_MODES))
 .PHONY: ci-grade ci-bench-grade ci-grade-place ci-early-grade-slice ci-grade-synth ci-early-grade-dmx
+.PHONY: ci-eco3-sources ci-bench-slice-eco3 ci-bench-dmx-eco3 ci-mutants-slice-eco3 ci-mutants-dmx-eco3 ci-eco3-tests
+.PHONY: ci-eco3-slice-bench ci-eco3-place ci-early-eco3-slice ci-eco3-synth ci-early-eco3-dmx
 
 ci:
 	@rm -rf $(CI)/summary $(CI)/logs
@@ -37,10 +39,11 @@ ci:
 	exit $$status
 
 ci-steps: ci-mutants ci-bench ci-model ci-checks ci-selftest ci-latency-selftest ci-handoff-selftest ci-equiv ci-early ci-floorplan \
-  ci-eco2-slice-bench ci-grade
+  ci-eco2-slice-bench ci-eco3 ci-grade
 
-# sign-off of the sources, and the error injection once the bench passes
-ci-bench: ci-bench-dmx ci-bench-slice ci-bench-eco1 ci-bench-slice-eco2 ci-bench-dmx-eco2
+# sign-off of the sources, and the error injection once the bench passes. Release 1.5's configurations stand
+# for ECO 1's and ECO 2's, whose patches they apply first.
+ci-bench: ci-bench-dmx ci-bench-slice ci-bench-slice-eco3 ci-bench-dmx-eco3
 
 ci-bench-dmx:
 	$(call ci_step,bench-dmx,signoff run -j $(BENCH_THREADS) signoff/lagos_dmx.toml --only $(BENCH_CHECKS) --out $(CI)/dmx_bench)
@@ -48,9 +51,9 @@ ci-bench-dmx:
 ci-bench-slice:
 	$(call ci_step,bench-slice,signoff run -j $(BENCH_THREADS) signoff/lagos_slice.toml --only $(BENCH_CHECKS) --out $(CI)/slice_bench)
 
-# the mutants of the released top and of both ECO 2 configurations; those of release 1.2's partition and of
-# ECO 1's top, whose RTL, bench and patches no longer change, are judged by each release run
-ci-mutants: ci-mutants-dmx ci-mutants-slice-eco2 ci-mutants-dmx-eco2
+# the mutants of both of release 1.5's configurations; those of earlier releases, whose RTL, bench and patches
+# no longer change, were judged by their release runs
+ci-mutants: ci-mutants-slice-eco3 ci-mutants-dmx-eco3
 
 # the patched copies, once for both of the ECO's steps
 ci-eco1-sources:
@@ -166,7 +169,8 @@ ci-bench-grade: ci-eco2-sources
 	  && tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL' && grep -q '^PASS  design' $$log \
 	  && grep -Eq '^[A-Z]+ +bench +19 of 20 items passed' $$log && grep -q 'fail run/test=jc_reject:' $$log)
 
-ci-grade-place: ci-synth-dmx ci-eco2-sources
+# after release 1.5's partition, so that the two never check the release partition's stages at once
+ci-grade-place: ci-synth-dmx ci-eco2-sources ci-eco3-place
 	$(call ci_step,grade-place,$(MAKE) --no-print-directory -j1 grade-slice-place)
 
 ci-early-grade-slice: ci-grade-place
@@ -179,3 +183,48 @@ ci-grade-synth: ci-grade-place
 ci-early-grade-dmx: ci-grade-synth
 	$(call ci_step,early-grade-dmx,$(SIGNOFF) signoff/lagos_dmx_1200.toml --early $(GRADE_BUILD)/lagos_dmx/synth/lagos_dmx.v \
 	  --out $(CI)/grade_dmx_early && $(ends_partial))
+
+# release 1.5: ECO 3's patched copies, both configurations' bench checks and mutants, each new test failing on
+# release 1.3's RTL and passing on release 1.5's, the partition's own bench, and both levels laid out as far as
+# their early checks
+ci-eco3: ci-bench-slice-eco3 ci-bench-dmx-eco3 ci-eco3-tests ci-eco3-slice-bench ci-early-eco3-slice ci-early-eco3-dmx
+
+ci-eco3-sources:
+	$(call ci_step,eco3-sources,$(MAKE) --no-print-directory eco3-sources eco2-sources)
+
+ci-bench-slice-eco3: ci-eco3-sources
+	$(call ci_step,bench-slice-eco3,signoff run -j $(BENCH_THREADS) signoff/lagos_slice_eco3.toml --only $(BENCH_CHECKS) --out $(CI)/slice_eco3_bench)
+
+ci-bench-dmx-eco3: ci-eco3-sources
+	$(call ci_step,bench-dmx-eco3,signoff run -j $(BENCH_THREADS) signoff/lagos_dmx_eco3.toml --only $(BENCH_CHECKS) --out $(CI)/dmx_eco3_bench)
+
+ci-mutants-slice-eco3: ci-eco3-sources
+	$(call ci_step,mutants-slice-eco3,signoff run -j $(MUTANT_THREADS) signoff/lagos_slice_eco3.toml --only mutants --out $(CI)/slice_eco3_mutants)
+
+ci-mutants-dmx-eco3: ci-eco3-sources
+	$(call ci_step,mutants-dmx-eco3,signoff run -j $(MUTANT_THREADS) signoff/lagos_dmx_eco3.toml --only mutants --out $(CI)/dmx_eco3_mutants)
+
+ci-eco3-tests: ci-eco3-sources
+	$(call ci_step,eco3-tests,$(MAKE) --no-print-directory eco3-tests)
+
+ci-eco3-slice-bench: ci-eco3-sources
+	$(call ci_step,eco3-slice-bench,$(MAKE) --no-print-directory $(BUILD)/eco3/slice_bench.f \
+	  && PERIOD_NS=0.941 tests/partition_bench.sh $(BUILD)/eco3/slice_bench.f)
+
+# the partition in release 1.3's pins, read from the release partition that the top's synthesis step built,
+# and its floorplan targets, since its outline holds a new netlist
+ci-eco3-place: ci-synth-dmx ci-eco3-sources
+	$(call ci_step,eco3-place,$(MAKE) --no-print-directory -j1 eco3-slice-place \
+	  && python3 scripts/check_floorplan.py $(ECO3)/lagos_slice/3_place.def --config flow/lagos_slice_eco3/config.mk \
+	    --start $(ECO3)/lagos_slice/2_floorplan.def)
+
+ci-early-eco3-slice: ci-eco3-place
+	$(call ci_step,early-eco3-slice,$(SIGNOFF) signoff/lagos_slice_eco3.toml --early $(ECO3)/lagos_slice/3_place.def \
+	  --out $(CI)/eco3_slice_early && $(ends_partial))
+
+ci-eco3-synth: ci-eco3-place
+	$(call ci_step,eco3-synth,$(MAKE) --no-print-directory -j1 eco3-slice && $(eco3_make) lagos_dmx-synth)
+
+ci-early-eco3-dmx: ci-eco3-synth
+	$(call ci_step,early-eco3-dmx,$(SIGNOFF) signoff/lagos_dmx_eco3.toml --early $(ECO3)/lagos_dmx/synth/lagos_dmx.v \
+	  --out $(CI)/eco3_dmx_early && $(ends_partial))
