@@ -138,3 +138,19 @@ doc/lagos_dmx_eco3_routed.png: FORCE
 $(ECO3)/slice_bench.f: $(ECO3)/sources.done
 	@{ for unit in $(ECO2_BENCH_RTL); do echo $(ECO3)/rtl/$$unit.sv; done; \
 	  echo sim/ICGx2_ASAP7_75t_R.sv; echo $(ECO3)/tb/lagos_slice_tb.sv; } > $@
+
+# release 1.5's hand-off views into the hand-off folder, then the grade's beside them. The partition's LEF
+# must carry release 1.3's outline and pins, so its SIZE and PIN sections are compared with release 1.0's
+# partition, whose outline and pins release 1.3 kept
+.PHONY: eco3-handoff
+handoff: eco3-handoff grade-handoff
+eco3-handoff: eco3-slice eco3-top $(SLICE_VIEWS)
+	$(MAKE) --no-print-directory RELEASE_TOP=$(ECO3)/lagos_dmx RELEASE_SLICE=$(ECO3)/lagos_slice \
+	  RELEASE_GDS=$(ECO3)/lagos_dmx/6_final.gds lagos_slice_SDC=constraints/lagos_slice_eco3.sdc \
+	  OWN_TOP=lagos_dmx_eco3 handoff-views
+	@$(call lef_pins,$(SLICE_ABSTRACT)/lagos_slice.lef) > $(HANDOFF)/lagos_slice/release13_pins.txt
+	@$(call lef_pins,$(HANDOFF)/lagos_slice/lagos_slice.lef) > $(HANDOFF)/lagos_slice/release15_pins.txt
+	@test -s $(HANDOFF)/lagos_slice/release13_pins.txt || { echo "FAIL lagos_slice: no pins read from release 1.3's LEF"; exit 1; }
+	@cmp -s $(HANDOFF)/lagos_slice/release13_pins.txt $(HANDOFF)/lagos_slice/release15_pins.txt \
+	  || { echo "FAIL lagos_slice: release 1.5's LEF outline or pins differ from release 1.3's"; exit 1; }
+	@echo "lagos_slice: LEF outline and $$(grep -c '^  PIN ' $(HANDOFF)/lagos_slice/release15_pins.txt) pins equal to release 1.3's"

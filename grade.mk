@@ -9,13 +9,12 @@ grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) \
   lagos_slice_RTL="$(ECO2_SLICE_RTL)" lagos_dmx_RTL="$(ECO2_RTL)" \
   lagos_slice_PINS=$(GRADE_BUILD)/lagos_slice/release_pins.tcl lagos_dmx_PINS=$(GRADE_BUILD)/lagos_dmx/release_pins.tcl
 
-# release 1.3's pins, which the grade keeps: the partition's from release 1.0's partition, whose pins ECO 2
-# kept, and the top's from its top after ECO 1
+# release 1.3's pins, which the grade keeps, read from release 1.0's levels, whose pins ECO 1 and ECO 2 kept
 $(GRADE_BUILD)/lagos_slice/release_pins.tcl: $(SLICE)/6_final.odb $(SCRIPTS)/write_pins.tcl
 	@mkdir -p $(@D)
 	DATABASE=$< PINS=$@ $(LAYOUT) $(SCRIPTS)/write_pins.tcl > $@.log 2>&1
 
-$(GRADE_BUILD)/lagos_dmx/release_pins.tcl: $(RELEASE_TOP)/6_final.odb $(SCRIPTS)/write_pins.tcl
+$(GRADE_BUILD)/lagos_dmx/release_pins.tcl: $(TOP)/6_final.odb $(SCRIPTS)/write_pins.tcl
 	@mkdir -p $(@D)
 	DATABASE=$< PINS=$@ $(LAYOUT) $(SCRIPTS)/write_pins.tcl > $@.log 2>&1
 
@@ -47,7 +46,7 @@ grade-top: grade-slice $(GRADE_BUILD)/lagos_dmx/release_pins.tcl
 SIGNOFF_THREADS_lagos_slice_1200 ?= 14
 SIGNOFF_THREADS_lagos_dmx_1200 ?= 12
 .PHONY: signoff-grade signoff-lagos_slice_1200 signoff-lagos_dmx_1200 signoff-own-grade
-signoff-grade: grade-slice grade-top $(ECO2_TOP)/6_final.def
+signoff-grade: grade-slice grade-top $(SLICE)/6_final.def $(TOP)/6_final.def
 	@status=0; for step in signoff-lagos_slice_1200 signoff-lagos_dmx_1200 signoff-own-grade; do \
 	  $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 signoff-own-grade:
@@ -84,19 +83,21 @@ $(GRADE_BUILD)/lagos_dmx/stages.rpt: $(GRADE_BUILD)/lagos_dmx/6_final.odb script
 	@rm -f $@.new; mkdir -p $(@D)/stages
 	@$(call grade_stage_report,lagos_dmx,constraints/lagos_dmx_$(GRADE).sdc,$(GRADE_BUILD)/lagos_slice/abstract/lagos_slice_slow.lib,--lef $(GRADE_BUILD)/lagos_slice/abstract/lagos_slice.lef)
 
-# the grade's hand-off views beside release 1.3's, from its own levels and constraints; both levels' LEFs
-# must carry release 1.3's outline and pins, so their SIZE and PIN sections are compared with release
-# 1.3's, and the comparison is seen to fail on a copy with one pin moved
+# the grade's hand-off views beside release 1.5's, from its own levels and constraints; both levels' LEFs
+# must carry release 1.3's outline and pins, so their SIZE and PIN sections are compared with the LEFs of
+# release 1.0's levels, whose outline and pins release 1.3 kept, and the comparison is seen to fail on a
+# copy with one pin moved
 GRADE_HANDOFF = $(BUILD)/handoff_$(GRADE)
 lef_pins = sed -n '/^  SIZE /p;/^  PIN /,/^  END /p' $(1)
 .PHONY: grade-handoff
-handoff: $(if $(filter $(GRADE_HANDOFF),$(HANDOFF)),,grade-handoff)
-grade-handoff: grade-slice grade-top $(HANDOFF)/manifest.txt
+grade-handoff: grade-slice grade-top $(SLICE_VIEWS)
+	$(MAKE) --no-print-directory RELEASE_TOP=$(TOP) RELEASE_SLICE=$(SLICE) RELEASE_GDS=$(TOP)/6_final.gds $(TOP)/views/lagos_dmx.lef
 	$(MAKE) --no-print-directory HANDOFF=$(GRADE_HANDOFF) RELEASE_TOP=$(GRADE_BUILD)/lagos_dmx RELEASE_SLICE=$(GRADE_BUILD)/lagos_slice \
 	  RELEASE_GDS=$(GRADE_BUILD)/lagos_dmx/6_final.gds lagos_slice_SDC=constraints/lagos_slice_$(GRADE).sdc \
-	  lagos_dmx_SDC=constraints/lagos_dmx_$(GRADE).sdc OWN_TOP=lagos_dmx_$(GRADE) handoff
+	  lagos_dmx_SDC=constraints/lagos_dmx_$(GRADE).sdc OWN_TOP=lagos_dmx_$(GRADE) handoff-views
 	@for level in lagos_slice lagos_dmx; do \
-	  $(call lef_pins,$(HANDOFF)/$$level/$$level.lef) > $(GRADE_HANDOFF)/$$level/release_pins.txt; \
+	  release_lef=$(SLICE_ABSTRACT)/lagos_slice.lef; [ $$level = lagos_dmx ] && release_lef=$(TOP)/views/lagos_dmx.lef; \
+	  $(call lef_pins,$$release_lef) > $(GRADE_HANDOFF)/$$level/release_pins.txt; \
 	  $(call lef_pins,$(GRADE_HANDOFF)/$$level/$$level.lef) > $(GRADE_HANDOFF)/$$level/grade_pins.txt; \
 	  test -s $(GRADE_HANDOFF)/$$level/release_pins.txt || { echo "FAIL $$level: no pins read from release 1.3's LEF"; exit 1; }; \
 	  cmp -s $(GRADE_HANDOFF)/$$level/release_pins.txt $(GRADE_HANDOFF)/$$level/grade_pins.txt \

@@ -13,8 +13,8 @@ level_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(H
 SLICE_HANDOFF = $(call level_views,lagos_slice)
 TOP_HANDOFF = $(call level_views,lagos_dmx) $(HANDOFF)/lagos_dmx/trunk.rpt
 
-.PHONY: handoff handoff-selftest
-handoff: $(HANDOFF)/manifest.txt
+.PHONY: handoff handoff-views handoff-selftest
+handoff-views: $(HANDOFF)/manifest.txt
 
 # every file with its size and digest, and the check of the top's LEF, which must pass
 $(HANDOFF)/manifest.txt: $(SLICE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF)/lef_stripes.log
