@@ -344,7 +344,8 @@ SIGNOFF_THREADS_lagos_dmx_eco2 ?= 8
 .PHONY: signoff signoff-all signoff-partitions signoff-tops $(addprefix signoff-,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS))
 .PHONY: signoff-own-eco1 signoff-own-eco2
 # release 1.5 (eco3.mk). Release 1.3's five configurations and the ECO scripts that build their layouts
-# run at 677ff6e: make release-layouts, then make signoff-all
+# run at 677ff6e (make release-layouts, then make signoff-all), and the grade's sign-off
+# (make signoff-grade) reads release 1.3's layouts as its frozen starts.
 signoff: signoff-eco3
 .PHONY: release-layouts
 release-layouts: $(BUILD)/lagos_slice/6_final.gds $(BUILD)/lagos_slice/6_final.def $(SLICE_VIEWS) $(TOP)/6_final.gds $(TOP)/6_final.def \

@@ -46,7 +46,7 @@ grade-top: grade-slice $(GRADE_BUILD)/lagos_dmx/release_pins.tcl
 SIGNOFF_THREADS_lagos_slice_1200 ?= 14
 SIGNOFF_THREADS_lagos_dmx_1200 ?= 12
 .PHONY: signoff-grade signoff-lagos_slice_1200 signoff-lagos_dmx_1200 signoff-own-grade
-signoff-grade: grade-slice grade-top $(SLICE)/6_final.def $(TOP)/6_final.def
+signoff-grade: grade-slice grade-top $(ECO2_TOP)/6_final.def
 	@status=0; for step in signoff-lagos_slice_1200 signoff-lagos_dmx_1200 signoff-own-grade; do \
 	  $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 signoff-own-grade:

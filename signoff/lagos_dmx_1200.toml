@@ -82,8 +82,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# release 1.3's top is the outline: its ports, pins and their order stay, so the grade drops in.
-# Release 1.3 kept release 1.0's outline and pins.
+# release 1.3's top is the outline: its ports, pins and their order stay, so the grade drops in
 [frozen]
-start = "build/lagos_dmx/6_final.def"
+start = "build/eco2/top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
