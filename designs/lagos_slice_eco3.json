@@ -76,11 +76,7 @@
       "+test=resets",
       "+test=live_add",
       "+test=jc_reject",
-      "+test=crossings",
-      "+test=jc_first_slot",
-      "+test=stale_snapshot",
-      "+test=bip_disabled",
-      "+test=msi_mfas_error"
+      "+test=crossings"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,10 +1,29 @@
 diff -ruN a/tb/lagos_dmx_tb.sv b/tb/lagos_dmx_tb.sv
 --- a/tb/lagos_dmx_tb.sv
 +++ b/tb/lagos_dmx_tb.sv
-@@ -2336,6 +2336,12 @@
+@@ -2334,8 +2334,31 @@
+     if (part == "all" || part == "concurrency") begin
+       crossings_concurrency();
      end
++    if (part == "all") begin
++      restart_bench();
++    end
++    if (part == "all" || part == "eco3") begin
++      crossings_eco3();
++    end
    endtask
  
++  // ECO 3's runs in turn, each from all resets, since the bench keeps twelve runs
++  task automatic crossings_eco3();
++    run_jc_first_slot();
++    restart_bench();
++    run_stale_snapshot();
++    restart_bench();
++    run_bip_disabled();
++    restart_bench();
++    run_msi_mfas_error();
++  endtask
++
 +  // ECO 3: a run for each repair of release 1.5
 +  `include "run_eco3_first_slot.svh"
 +  `include "run_eco3_snapshot.svh"
@@ -14,16 +33,18 @@ diff -ruN a/tb/lagos_dmx_tb.sv b/tb/lagos_dmx_tb.sv
    // the test sequence
    initial begin
      void'($value$plusargs("test=%s", test));
-@@ -2359,7 +2365,7 @@
+@@ -2359,8 +2382,8 @@
        rx_phase_ns[k] = real'(draw_below(1176)) / 1000.0;
      end
      case (test)
 -      "workload", "skew", "live_add": watchdog_ns = 300000.0;
+-      "crossings": watchdog_ns = 900000.0;
 +      "workload", "skew", "live_add", "jc_first_slot": watchdog_ns = 300000.0;
-       "crossings": watchdog_ns = 900000.0;
++      "crossings": watchdog_ns = 1500000.0;
        default: watchdog_ns = 600000.0;
      endcase
-@@ -2379,6 +2385,10 @@
+     clocks_running = 1;
+@@ -2379,6 +2402,10 @@
        "jc_reject": run_jc_reject();
        "jc_reject_hold": run_jc_reject_hold();
        "crossings": run_crossings();
