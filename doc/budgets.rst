@@ -45,7 +45,8 @@ Partition
 port                                   clock       func                 shift
 =====================================  ==========  ===================  ===============
 ``rx_data``, ``rx_valid``              rx_clk pin  input 526 / -2 ps    input 4.006 ns
-``sl_*``, ``st_*``                     core_clk    output 470 ps        output 4.0 ns
+``sl_*``                              core_clk    output 470 ps        output 4.0 ns
+``st_*``                              core_clk    output 693 ps        output 4.0 ns
 ``cf_*``                               core_clk    input 520 ps         input 4.0 ns
 ``scan_in[7:0]``                       rx_clk pin  input 476 / -2 ps    input 4.006 ns
 ``scan_out[7:0]``                      rx_clk pin  output 530 ps        output 4.06 ns
@@ -86,14 +87,21 @@ Its chain 8 output pays the strip buffer, at most 30 ps at SS.
 Slice stream and status
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``sl_*`` and ``st_*`` leave the partition's output register at its east pins
-and are captured by the top's T0 register beside the partition's east edge.
-Of the 941 ps cycle, 913 ps remain after the setup uncertainty. The partition
-spends about 100 ps on clock to output and the wire to its pin. The top spends
-about 150 ps: 50 ps on its wire and T0's setup, and up to 100 ps of clock skew
+``sl_*`` leave the partition's output register at its east pins and are
+captured by the top's T0 register beside the partition's east edge. Of the
+941 ps cycle, 913 ps remain after the setup uncertainty. The partition spends
+about 100 ps on clock to output and the wire to its pin. The top spends about
+150 ps: 50 ps on its wire and T0's setup, and up to 100 ps of clock skew
 across the levels. The remaining 663 ps are split evenly, which gives the top
 481 ps. The budget is rounded down to 470 ps, the client lanes' figure, and
 the partition keeps 443 ps.
+
+``st_*`` have no T0 register. ``st_rx_reset`` and ``st_oof`` reach the
+deskew's restart cone at the top through logic, which took 542 ps from the
+partition pin in release 1.3's layout (run G1). The top therefore gets 693 ps,
+which leaves it 151 ps over that path, and the partition keeps 220 ps, enough
+for its output register's clock to output and the wire to its pin. The flat
+timing of both levels together checks the composed path.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -13,7 +13,8 @@ which the bench took over cases that had rested on the RTL alone. V1 to V5
 are cases that no run drove before, and V6 to V9 are faults of the released
 RTL or of the specification that the new runs found. ECO 2 (release 1.3)
 closes V6 and V7, and its own cases are listed in "ECO 2: receive clock
-monitor and write-side reset handshake" below.
+monitor and write-side reset handshake" below. ECO 3 (release 1.5) closes V8
+and V9 and the faults listed in "ECO 3: repairs of release 1.5".
 
 A serious fault delivers wrong client data, loses a transfer or misses a
 target of the specification. A moderate one gives wrong data only to a client
@@ -412,19 +413,21 @@ that software is adding. Bench runs are named by their ``+test`` argument.
        within about 2 frames completes at once with BUSY 0 and the older
        snapshot.
      - moderate
-     - Open in the RTL, stated in the interface ("Concurrent requests").
-     - none for another slice; slice 0 in ``test=crossings``
-       (snapshot_resets)
-     - listed
+     - ECO 3: ``core_rst_n`` clears the request and the acknowledge
+       together, and the receive resets and the hold leave both alone.
+     - ``test=stale_snapshot`` (core_rst_n and rx_rst_n1 on slice 1),
+       ``test=crossings`` (snapshot_resets)
+     - fixed by ECO 3
    * - V9
      - BUSY of a slice whose receive clock is stopped is the request toggle
        against a constant, so it changes with each OH_CTRL write and never
        clears on its own.
      - moderate
-     - Open in the RTL, stated in the specification. Software does not
-       request a snapshot of a slice out of service.
-     - ``test=crossings`` (rx_stop)
-     - listed
+     - ECO 3: the acknowledge keeps its value through the stop, so BUSY
+       stays 1 until the slice serves the request.
+     - ``test=stale_snapshot`` (rx_clk1 stopped, and core_rst_n while it
+       is stopped), ``test=crossings`` (rx_stop)
+     - fixed by ECO 3
 
 ECO 2: receive clock monitor and write-side reset handshake
 -----------------------------------------------------------
@@ -434,7 +437,7 @@ from its plan, checked against release 1.2's RTL, specification, interface
 and bench, and E11 and E12 from the work on the change. The handshake itself
 was found sound. Provided that a set of the flag wins over a clear, no stop or
 reset order releases the read side against a write side that was not reset
-after the last event. V8 and V9 stay as listed above.
+after the last event. ECO 3 later closed V8 and V9.
 
 .. list-table::
    :header-rows: 1
@@ -593,3 +596,113 @@ requirements, the plan and release 1.3's records.
        ``OWN_TOP=lagos_dmx_1200``, and the default four-state run against
        release 1.3's log
      - fixed, runs pass at both periods
+
+ECO 3: repairs of release 1.5
+-----------------------------
+
+Release 1.5 repairs four faults of release 1.3's RTL (the JC take at a
+client's first slot, the snapshot toggles across resets, BIP-8 counts while
+DP_ENABLE is 0, and the MSI capture from the locked multiframe) and two eased
+targets (the top's starting utilization and the partition's ``st_`` budget).
+Both levels are synthesized from the repaired RTL and laid out again, the
+partition in release 1.3's outline and pins and the top sized again at 52%.
+F1 to F8 come from the review of that plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 25 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - status
+   * - F1
+     - An OH_CTRL write held through ``core_rst_n`` can be performed twice
+       by the register port after the reset. The second write toggles the
+       new request back, so BUSY reads 0 and OH_DATA keeps the older
+       snapshot.
+     - serious
+     - None in release 1.5. The double access of a request held through a
+       reset is the register port's (release 1.0, "Resets and transfers"),
+       and a second write while BUSY is 1 withdraws a request for any cause.
+       The repair of the toggles makes a single write after a reset serve.
+     - ``test=crossings`` (held_request) accepts either outcome and checks
+       OH_DATA against the BUSY read after the write
+     - listed
+   * - F2
+     - ``core_rst_n`` while ``rx_clk<k>`` is stopped leaves the acknowledge
+       at 1 until the clock runs, and the request loaded from it would stop
+       following it once RX_RESET read clear.
+     - moderate
+     - Not a fault. A core reset leaves a reset owed to the stopped write
+       side, so RX_RESET reads 1 until the receive side has been reset after
+       the restart, and the request follows the acknowledge until then.
+     - ``test=stale_snapshot`` (core_rst_n with rx_clk1 stopped)
+     - no fault
+   * - F3
+     - A slot moved mid-multiframe from active client D to active client C
+       ahead of C's first slot gives C the JC that D's far end still sends
+       there, so C runs the next multiframe with D's Cm. A shadow map taken
+       at the OMFI 0 mark was proposed.
+     - moderate
+     - The interface leaves both clients' data undefined for the rest of
+       that multiframe and the next, as in release 1.3. A shadow map would
+       take an inactive client's JC from a slot that the far end no longer
+       uses once a slot is added ahead of it, the case that the repair
+       closes.
+     - ``test=crossings`` (concurrency: a slot moved between two active
+       clients), ``test=jc_first_slot``
+     - stated in the interface
+   * - F4
+     - An MFAS 0 mark taken from the received byte would reload the count on
+       one errored byte, and MSI reads nothing while DP_ENABLE is 0.
+     - moderate
+     - The mark is the partition's, which follows its locked multiframe
+       count. MSI belongs to the datapath and reads 0 out of service, as in
+       release 1.3. Capture waits for the first mark after each alignment.
+     - ``test=msi_mfas_error``
+     - no fault
+   * - F5
+     - The requirements ask for an ECO as a script on the frozen database,
+       and the plan lays both levels out again and moves the top's east and
+       north pins.
+     - moderate
+     - Release 1.5 may be a new run of both levels. The RTL and bench
+       changes stay patches on release 1.0's locked sources, the partition
+       keeps release 1.3's outline and pins, and sizing the top at 52% moves
+       its east edge.
+     - ``frozen`` in both configurations (partition: ports, pins, pin
+       order, outline; top: ports)
+     - accepted
+   * - F6
+     - The top's utilization tolerance of one site and one row (+/-0.22
+       points) accepts a row step that its sizing never takes.
+     - minor
+     - The top's tolerance is one site of its width (+/-0.03 points), and
+       the partition's one site and one row (+/-0.44). The die area goal is
+       a maximum, which the smaller die meets.
+     - ``own-floorplan``, ``goals``
+     - fixed
+   * - F7
+     - If the locked limits gave ``st_*`` the 470 ps budget, the top's 542 ps
+       restart cone would fail.
+     - minor
+     - Not a fault. The limits carry no port budgets. The configurations and
+       constraints give ``st_*`` 693 ps at the top and 220 ps in the
+       partition, with the reason written beside them.
+     - ``slack`` of both configurations, flat timing (status outputs into
+       the deskew restart)
+     - no fault
+   * - F8
+     - The bench's comment said that BIP-8 errors count in or out of
+       service, while a slice out of service counts nothing. On re-entry,
+       the first cycles may sample ``sl_valid`` and ``sl_fs`` that the
+       partition's gated clock left frozen.
+     - minor
+     - The comment names DP_ENABLE. A frame start frozen at the partition's
+       outputs with BIP-8 errors could count once more on re-entry. This
+       was not simulated.
+     - ``test=bip_disabled``, ``test=crossings`` (concurrency)
+     - comment fixed, re-entry listed

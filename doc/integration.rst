@@ -13,7 +13,9 @@ release 1.0, and the ECO 2 build for the partition of release 1.3.
 Outline
 -------
 
-The block is a rectangle of 224.640 x 157.140 um (35,300 um2, aspect 1.43).
+The block is a rectangle of 222.210 x 157.140 um (34,918 um2, aspect 1.41).
+Releases 1.0 to 1.4 are 224.640 um wide, and release 1.5's east edge and its
+east and north pins lie further west ("Release 1.5" below).
 The four partitions, each 115.398 x 35.640 um, form a column on the west
 side, slice 0 at the north. Their west edges lie at x = 3.024 um and their
 east edges at x = 118.422 um. Each stands on the M4 track grid, with its
@@ -84,7 +86,7 @@ therefore starts at x = 1.302 um, and stripe n covers
 
     x = 1.302 + 5.76 n to 3.222 + 5.76 n um, for n = 0 to 38.
 
-These 39 stripes cover 74.9 um of the 224.640 um width (33.3%). The block
+These 39 stripes cover 74.9 um of the 222.210 um width (33.7%). The block
 has no shape of its own in them, neither wire nor power, and its LEF leaves
 them free of obstruction. The block's own M7 wiring (the trunk, long north
 and south nets, and its M7 power straps in every other corridor) lies in

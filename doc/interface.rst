@@ -348,23 +348,31 @@ datapath leaving service and a client being disabled keep its bits. Write data
 bit 15 is read by this register alone.
 
 SKEW, MSI and CLIENT_STATUS belong to the datapath and read 0 while the
-datapath is out of service. When alignment is lost, CM_VALID clears, while
+datapath is out of service. BIP_COUNT<k> counts for each slice in service
+whatever DP_ENABLE, also while the datapath drains, is reset and starts. When alignment is lost, CM_VALID clears, while
 CM, II and DI keep their last values.
 
 The overhead snapshot holds the 64 overhead bytes (word 0 of rows 0 to 3,
 descrambled, FAS included) of one whole frame received with its frame
 position locked, byte 16 r + b being byte b of row r. OH_DATA has no reset
-value and is defined once a snapshot of the selected slice has been taken. A
-write to OH_CTRL sets BUSY, and the slice serves the request at the first
+value and is defined once a snapshot of the selected slice has been taken,
+while the slice is in service. A write to OH_CTRL sets BUSY, and the slice serves the request at the first
 frame start at which the slice is in frame and that follows a whole frame
 received with its frame position locked, taking that frame. After OOF this is
-the frame in which the FAS was found. BUSY clears
-within about 2.5 us of the write for a slice in frame, and stays set while the
-slice is out of frame or out of service.
+the frame in which the FAS was found. BUSY clears within about 2.5 us of the
+write for a slice in frame. It stays set while the slice is out of frame, out
+of service or without its receive clock, and clears once the slice, back in
+service, clocked and in frame, takes a frame received after the write. OH_DATA
+then holds that frame. Only ``core_rst_n`` withdraws a pending request, and
+BUSY then reads 0.
 
 The received MSI of slot k of slice s is PSI byte 2 + k of slice s, captured
-when the MFAS of the aligned stream is 2 + k, so the MSI of every slot has
-been captured 22 frames (26 us) after alignment.
+in the frame of the aligned stream whose MFAS count is 2 + k. That count is
+set to 0 at each frame that carries slice 0's MFAS 0 mark and counts frame
+starts, so it follows the slice's locked multiframe and one errored MFAS byte
+does not move it. No MSI is captured after an alignment until its first MFAS
+0 mark, so the MSI of every slot has been captured 22 frames (26 us) after
+alignment.
 
 Operation
 ---------
@@ -638,15 +646,20 @@ ENABLE written near an OMFI 0 mark        A write performed before the mark's ``
                                                                                                 JC_CRC raise, and the
                                                                                                 client starts at the
                                                                                                 next mark.
-SLOTMAP written where neither the old     Free. The entry takes effect for the next word of     ``live_add``, ``regs``
-nor the new entry names an active client  that slot at the crossbar, and no active client is
-                                          affected.
+SLOTMAP written where neither the old     Free. The entry takes effect for the next word of     ``live_add``, ``regs``,
+nor the new entry names an active client  that slot at the crossbar, and no active client is    ``jc_first_slot``
+                                          affected. A client's JC is taken only at its first
+                                          slot in (k, s) order of the map as it stands at that
+                                          slot's JC check, so a slot mapped ahead of a first
+                                          slot that has passed leaves the client without a JC
+                                          for that multiframe. It then starts, or keeps its
+                                          Cm, a multiframe later.
 SLOTMAP written where the old or the new  The new entry steers the slot's words from the next   ``crossings``
 entry names an active client              word on, and the JC may be taken from another slot.   (concurrency): a slot
                                           The data of the clients named in the two entries are  moved between two
-                                          not defined for the rest of that multiframe. Other    active clients and a
-                                          clients are not affected.                             slot cleared. The
-                                                                                                three clients restart
+                                          not defined for the rest of that multiframe and, if   active clients and a
+                                          one of them took the other's JC, for the next. Other  slot cleared. The
+                                          clients are not affected.                             three clients restart
                                                                                                 at the next multiframe
                                                                                                 and nine others stay
                                                                                                 intact.
@@ -672,11 +685,11 @@ transfer                                  access cycle came before the reset rea
 transfer                                  so a write performed before the reset is lost.        above
 A request held high through a reset that  The access can be performed twice. A BIP_COUNT read   ``crossings``
 cut it off                                can then clear the counter without returning it, and  (held_request): a
-                                          an OH_CTRL write can withdraw its own request.        BIP_COUNT read and an
-                                          Through ``core_rst_n`` the reset clears the request   OH_CTRL write through
-                                          and the second access raises it again, so where the   ``reg_rst_n``, OH_CTRL
-                                          slice's acknowledge is still 1, BUSY reads 0 at once  and ALARM_FRAMES
-                                          and OH_DATA keeps the older snapshot.                 writes through
+                                          an OH_CTRL write can withdraw its own request, as in  BIP_COUNT read and an
+                                          "OH_CTRL written while BUSY is 1".                    OH_CTRL write through
+                                                                                                ``reg_rst_n``, OH_CTRL
+                                                                                                and ALARM_FRAMES
+                                                                                                writes through
                                                                                                 ``core_rst_n``
 A request in the first cycle after a      Served once the settle time has passed.               ``resets``
 reset ends
@@ -691,15 +704,14 @@ traffic, in any cycle of a FIFO transfer  side stays empty until the write side'
                                                                                                 a transfer, on two
                                                                                                 slices of different
                                                                                                 phase
-``rx_rst_n<k>`` or ``core_rst_n`` while   ``rx_rst_n<k>`` clears the slice's acknowledge, and   ``crossings``
-a snapshot is pending or taken            ``core_rst_n`` the request. Where they then differ,   (snapshot_resets):
-                                          BUSY reads 1 until the slice, in frame, takes a new   each reset landing on
-                                          snapshot on its own within about 2 frames. SLICE      each edge of the
-                                          reads 0 after ``core_rst_n``, so BUSY does not show   request and
-                                          such a difference on another slice, and a write to    acknowledge toggles of
-                                          OH_CTRL for that slice within those 2 frames          slice 0. The case of
-                                          completes at once with the older snapshot.            another slice is not
-                                                                                                driven.
+``rx_rst_n<k>`` or ``core_rst_n`` while   ``core_rst_n`` clears the request and the             ``crossings``
+a snapshot is pending or taken            acknowledge of every slice together, so a pending     (snapshot_resets):
+                                          request is withdrawn. ``rx_rst_n<k>`` keeps both, so  each reset landing on
+                                          a pending request stays pending and is served once    each edge of the
+                                          the slice is in frame again. A write to OH_CTRL after request and
+                                          either reset reads BUSY 1 until the slice takes a     acknowledge toggles of
+                                          frame received after the write.                       slice 0;
+                                                                                                ``stale_snapshot``
 DP_ENABLE cleared during traffic          Every ``cl_valid<j>`` is low by the time ``reg_ack``  ``service``, ``omfi``,
                                           of the write rises, and the clients are squelched.    ``gmp``
 ========================================  ====================================================  ======================
@@ -714,8 +726,8 @@ case                                      outcome                               
 stopped from before the resets            slices in service are as with every clock running,    OTUC2 and OTUC3
                                           and every access completes in its usual time.
                                           RX_RESET reads 1 for the stopped slice. A write to
-                                          OH_CTRL for it completes, and BUSY then changes with
-                                          each such write.
+                                          OH_CTRL for it completes, and BUSY reads 1 until the
+                                          slice, in service and clocked, serves it.
 ``rx_clk<k>`` stopped while the slice     No loss is reported after the return. The slice       ``crossings`` (rx_stop,
 leaves service or after it, running       restarts from OOF and frames within 2 frames, a       rx_stop_leaving_step,
 again before it returns                   pending snapshot is served, and the datapath          stops 8, 16 and 24 ns

@@ -137,10 +137,10 @@ handshake" below.
 A slice out of service is held on the core side by ``cf_hold`` alone. Its
 FIFO read side stays in reset and the deskew ignores its words, so its
 BIP_COUNT and words read 0, and its SKEW from the next alignment, and the
-slices in service run as with every clock running. Its OOF, LOF and LOM bits in STATUS and ALARM, its BUSY and its
-OH_DATA come from the stopped side and are not defined. A write to OH_CTRL
-for it completes, and BUSY then changes with each such write and clears only
-once the slice is in service, clocked and in frame.
+slices in service run as with every clock running. Its OOF, LOF and LOM bits in STATUS and ALARM and its OH_DATA come
+from the stopped side and are not defined. A write to OH_CTRL for it completes
+with BUSY set, and BUSY stays set until the slice, in service, clocked and in
+frame, takes a frame received after the write.
 
 The clock of a slice may stop and start again at any time, in or out of
 service. A slice that returns to service while its clock is stopped keeps
@@ -405,17 +405,20 @@ top core area                     13,944 um2            34,008 um2 less 18,480 u
 top utilization                   52.2%                 7,274 um2 over 13,944 um2
 ================================  ====================  ===========================================
 
-The table is the first estimate. As built, the die is 224.640 x 157.140 um
-(35,300 um2) and each partition 115.398 x 35.640 um. Partition k stands at
+The table is the first estimate. As built for release 1.5, the die is
+222.210 x 157.140 um (34,918 um2) and each partition 115.398 x 35.640 um. The
+die's width is set on the 0.054 um site grid so that the top starts at 52%
+with its synthesized cells, and its height by the partition column. Partition k stands at
 x = 3.024 um, east of the 3.024 um west strip, with its bottom at y = 117.456,
 78.816, 40.176 and 1.536 um for k = 0 to 3: each bottom is snapped down to the
 0.048 um M4 track grid, so that the partition pins meet the top's tracks. The
 3 um gaps between partitions lie inside the column's placement blockage. The
 north channel over the column (4.044 um after the snap) belongs to the top and
 holds the clock entry. No plain channel is wider than 12 um. The starting
-utilization of the top, counted as above at the floorplan, is 50.3%, and that
-of the partition 52.0% (the project's floorplan check on the layouts that this
-document's closure runs built, see "Runs").
+utilization of the top, counted as above at the floorplan, is 52.01%, and that
+of the partition 52.22% (the project's floorplan check on release 1.5's
+layouts, run E3). The check accepts one site of the top's width (0.03 points)
+and one site and one row of the partition (0.44 points) around 52%.
 
 West strip
 ~~~~~~~~~~
@@ -445,8 +448,8 @@ the SRAM rows. The partitions route on M1 to M6 and the top up to M7.
 A third of the M7 tracks belongs to chip wiring that crosses the block. It is
 reserved as routing blockages of 1.92 um on a 5.76 um pitch across the whole
 height of the die, placed so that the trunk's corridor along the partitions'
-east edges stays free. On the 224.640 um die these are 39 stripes that hold
-1,170 of the 3,510 M7 tracks (33.3%); the project's floorplan check counts
+east edges stays free. On the 222.210 um die these are 39 stripes that hold
+1,170 of the 3,472 M7 tracks (33.7%); the project's floorplan check counts
 them on the routed top and finds none of the top's M7 signal wires in them. The
 top's own M7 wires (the trunk and long north and south nets) and the power
 vias from M8 down to M6 stand in the 4.096 um gaps.
