@@ -129,7 +129,7 @@ release 1.3        "Release 1.3" (one release run of all five configurations at
                    6f43262)
 G1                 "G1: the 1.2 GHz grade's first layout"
 release 1.4        "Release 1.4" (one release run of both grade configurations at
-                   b469c8a)
+                   677ff6e)
 =================  ==================================================================
 
 Cell counts

@@ -118,3 +118,20 @@ lagos_slice_eco2,setup_slack_ns,0.080465
 lagos_slice_eco2,synth_cells,8860
 lagos_slice_eco2,timed_endpoints,17012
 lagos_slice_eco2,wire_length_um,57680
+lagos_slice_eco3,bench_cycles,87106
+lagos_slice_eco3,bench_latency_cycles,9
+lagos_slice_eco3,bench_line_gbps,435.4
+lagos_slice_eco3,bench_port_latency_ns,21.641
+lagos_slice_eco3,cell_area_um2,2387.81
+lagos_slice_eco3,core_area_um2,3791.21
+lagos_slice_eco3,die_area_um2,4112.78
+lagos_slice_eco3,excepted_endpoints,820
+lagos_slice_eco3,exceptions,10
+lagos_slice_eco3,hold_slack_ns,0.014234
+lagos_slice_eco3,max_delays_ns,0.94
+lagos_slice_eco3,period_ns,0.941
+lagos_slice_eco3,power_mw,6.87605
+lagos_slice_eco3,setup_slack_ns,0.077585
+lagos_slice_eco3,synth_cells,8862
+lagos_slice_eco3,timed_endpoints,17008
+lagos_slice_eco3,wire_length_um,64622.4
