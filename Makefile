@@ -51,11 +51,12 @@ typical_LIBS = $(call vt_libs,TT) $(SRAM_LIB)
 fast_LIBS = $(call vt_libs,FF) $(SRAM_LIB)
 
 # A stage's key holds the digest of its inputs' content and is rewritten only when that changes,
-# so a stage reruns on new content, never on a new date.
+# so a stage reruns on new content, never on a new date. Each writer has its own temporary file,
+# since CI's parallel steps can check one key at once.
 define write_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } > $@.new.$$$$ \
+	  && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # digests of the settings of one stage, and of all settings but those of the stages after the floorplan

@@ -189,8 +189,10 @@ ci-early-grade-dmx: ci-grade-synth
 # their early checks
 ci-eco3: ci-bench-slice-eco3 ci-bench-dmx-eco3 ci-eco3-tests ci-eco3-slice-bench ci-early-eco3-slice ci-early-eco3-dmx
 
-ci-eco3-sources:
-	$(call ci_step,eco3-sources,$(MAKE) --no-print-directory eco3-sources eco2-sources)
+# after ECO 2's copies, which the new runs' check on release 1.3's RTL reads, so that the two never write
+# ECO 2's key at once
+ci-eco3-sources: ci-eco2-sources
+	$(call ci_step,eco3-sources,$(MAKE) --no-print-directory eco3-sources)
 
 ci-bench-slice-eco3: ci-eco3-sources
 	$(call ci_step,bench-slice-eco3,signoff run -j $(BENCH_THREADS) signoff/lagos_slice_eco3.toml --only $(BENCH_CHECKS) --out $(CI)/slice_eco3_bench)
