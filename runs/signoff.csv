@@ -67,6 +67,23 @@ lagos_dmx_eco2,setup_slack_ns,0.105853
 lagos_dmx_eco2,synth_cells,19921
 lagos_dmx_eco2,timed_endpoints,35258
 lagos_dmx_eco2,wire_length_um,223211
+lagos_dmx_eco3,bench_cycles,87106
+lagos_dmx_eco3,bench_latency_cycles,9
+lagos_dmx_eco3,bench_line_gbps,435.4
+lagos_dmx_eco3,bench_port_latency_ns,21.641
+lagos_dmx_eco3,cell_area_um2,5444.87
+lagos_dmx_eco3,core_area_um2,34103.3
+lagos_dmx_eco3,die_area_um2,34918.1
+lagos_dmx_eco3,excepted_endpoints,508
+lagos_dmx_eco3,exceptions,10
+lagos_dmx_eco3,hold_slack_ns,0.009161
+lagos_dmx_eco3,max_delays_ns,0.94
+lagos_dmx_eco3,period_ns,0.941
+lagos_dmx_eco3,power_mw,129.491
+lagos_dmx_eco3,setup_slack_ns,0.110978
+lagos_dmx_eco3,synth_cells,20572
+lagos_dmx_eco3,timed_endpoints,35332
+lagos_dmx_eco3,wire_length_um,224377
 lagos_slice,bench_cycles,87038
 lagos_slice,bench_latency_cycles,9
 lagos_slice,bench_line_gbps,435.4
