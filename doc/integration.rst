@@ -461,3 +461,57 @@ sign-off lists one miss that is not the layout's: the locked bench's
 ``test=jc_reject`` fails at 0.833 ns on the bench's own search for the alarm
 time, while the design sets JC_REJECT and ALARM.JC_CRC in the same cycles as
 at 0.941 ns (record "Release 1.4").
+
+Release 1.5
+-----------
+
+Release 1.5 repairs four faults of release 1.3's function and two of its
+targets, and both levels were synthesized and laid out again from the
+repaired RTL ("LAGOS-DMX design review", section "ECO 3: repairs of release
+1.5"). Ports, registers and modes are release 1.3's. What software sees
+changes in four places ("LAGOS-DMX interface", section "Register map"):
+
+* a client's JC is taken only at its first slot in (k, s) order of the map
+  as it stands at that slot's check, so a client mapped in mid-multiframe
+  stays squelched until a JC of its own first slot is taken;
+* BUSY reads 1 after an OH_CTRL write until the slice serves it with a frame
+  received after the write, through receive resets, the hold and a stopped
+  receive clock, and only ``core_rst_n`` withdraws a pending request;
+* BIP_COUNT<k> counts while DP_ENABLE is 0 and while the datapath drains,
+  resets and starts;
+* the MSI capture follows the aligned stream's MFAS count, set at slice 0's
+  MFAS 0 mark, so one errored MFAS byte no longer misfiles PSI bytes.
+
+The partition keeps release 1.3's outline and pins, and its LEF is equal to
+release 1.3's in size and all 346 pins, so the four instances take the new
+views in their old places. The top is 2.430 um narrower (222.210 x 157.140
+um), sized again so that it starts at 52%. Its west edge, its west pins and
+its height are unchanged. Its east edge and the ``cl_*`` pins on it lie 2.430
+um further west, and the north pins (``reg_*``, ``core_clk``, ``core_rst_n``,
+``scan_en`` and the top's scan ports) were placed again along the shorter
+edge. A floorplan built for release 1.3 must take the new LEF. The 39
+reserved M7 stripes are the same, since they count from the partition
+column.
+
+The 1.2 GHz grade (release 1.4) is release 1.3's RTL in release 1.3's
+outline, so it carries the four faults and the 224.640 um width.
+
+=======================================  ============================  ==========================
+figure                                   release 1.5                   release 1.3
+=======================================  ============================  ==========================
+die                                      222.210 x 157.140 um          224.640 x 157.140 um
+``core_clk`` sinks, both levels          319 to 359 ps SS, FF up to    309 to 354 ps SS, 174 to
+                                         214 ps                        214 ps FF
+``core_clk`` skew across the levels      40 ps SS, 32 ps FF            45 ps SS, 40 ps FF
+``rx_clk<k>`` insertion from the pin     257 ps SS                     261 ps SS
+gate output spread                       6.7 ps SS                     14.6 ps SS
+static IR drop, top / partition          1.15% / 0.55% of 0.63 V       1.15% / 0.50%
+power, whole block                       129.5 mW                      129.7 mW
+power, each partition                    6.88 mW                       7.04 mW
+=======================================  ============================  ==========================
+
+The arrivals, skews, insertions and the gate spread come from the project's
+own checks on both routed levels of run E3, and power and IR drop from
+sign-off at SS on the bench's workload, with the SRAM power resting on their
+typical-only view. ``make handoff`` writes release 1.5's views into
+``build/handoff``.
