@@ -56,7 +56,9 @@ global route        62.98%          +56.9           61.04%          +86.3
 
 Release 1.3's levels ended at 64.28% (partition) and 58.31% (top, release
 1.0's layout, before ECO 1's 127 cells). The narrower top ends 2.7 points
-fuller and routed with no violation.
+fuller. Global routing's final count left 3 tracks over capacity in the
+partition and 28 at the top (release 1.3's top: 38), with no gcell edge short
+of tracks, and detailed routing left no violation at either level.
 
 Sign-off slack of the working build (``signoff run --only
 slack,electrical,frozen``): the partition +77.6 ps setup and +14.2 ps hold,

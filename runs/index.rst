@@ -96,6 +96,21 @@ levels again once the partition's report stood), and by the own checks at
 0.833 ns. Both runs fail only on the locked bench's ``test=jc_reject`` and
 what follows from it (see "Release 1.4").
 
+Release 1.5, ``lagos_slice_eco3`` and ``lagos_dmx_eco3``
+--------------------------------------------------------
+
+=====  ========  =========  =================  ==========  ========  ===  ==============================
+run    commit    level      core_clk WNS       hold        overflow  DRC  die (um)
+                            / TNS
+=====  ========  =========  =================  ==========  ========  ===  ==============================
+E3     ec02b56   partition  +77.6 / 0          +14.2       3 (*)     0    115.4 x 35.6
+E3     ec02b56   top        +111.0 / 0         +9.2        28 (*)    0    222.2 x 157.1
+=====  ========  =========  =================  ==========  ========  ===  ==============================
+
+E3 was judged by whole sign-off runs of both levels in the working checkout
+(the partition's passed; the top's power, IR and levels ran again once the
+partition's report stood, and passed), and by the own checks.
+
 n/r: not run. Overflow is that of global routing; DRC is the router's count
 after detailed routing. (*) the router's final global-route count of tracks
 over capacity, with no gcell edge short of tracks; detailed routing left no
@@ -130,6 +145,8 @@ release 1.3        "Release 1.3" (one release run of all five configurations at
 G1                 "G1: the 1.2 GHz grade's first layout"
 release 1.4        "Release 1.4" (one release run of both grade configurations at
                    677ff6e)
+E3                 "E3: release 1.5's layout"
+release 1.5        "Release 1.5"
 =================  ==================================================================
 
 Cell counts
