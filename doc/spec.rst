@@ -840,3 +840,78 @@ is merged again with the new partition. ``signoff/lagos_slice_eco2.toml`` and
 ``signoff/lagos_dmx_eco2.toml`` sign the two levels with the limits of
 release 1.0, each with a ``[frozen]`` table that starts from the released
 layout of its level.
+
+
+ECO 3: repairs of release 1.5
+-----------------------------
+
+Release 1.5 repairs four faults of release 1.3's RTL and two eased targets,
+and lays both levels out again from the repaired RTL. The RTL and bench
+changes live in ``eco/eco3`` as ``rtl.patch`` and ``tb.patch``, applied after
+ECO 1's and ECO 2's patches to copies under ``build/eco3``. The release flow
+then synthesizes and lays out both levels (``eco3.mk``). The partition reads
+its pins back from release 1.0's partition, whose pins release 1.3 kept, so
+its outline, pins and LEF stay. The top is sized again at 52% by its width.
+No port of either level changes. ``signoff/lagos_slice_eco3.toml`` and
+``signoff/lagos_dmx_eco3.toml`` sign the two levels with release 1.0's
+limits, each with a ``[frozen]`` table against release 1.0's layout of its
+level (the partition keeps ports, pins, pin order and outline, and the top
+its ports).
+
+JC take
+~~~~~~~
+
+A client's JC is taken at its first slot in (k, s) order of the map as it
+stands at that slot's check. Before each slice's take, one bank of 80
+compares tests the client of that slice's slot against every map entry that
+is assigned (IN_USE set, slice in service) and lies ahead of the slot: in a
+frame k' below the slot's k, or in frame k in a slice below s. The candidate
+client is registered, slice 0's in the cycle of the overhead block's
+``jc_ready`` and slices 1 to 3 in the three steps that follow, and the
+bank's result is registered for the take. A take needs no hit and the
+client's ``seen`` flag clear, as before. JC_REJECT and ALARM.JC_CRC follow
+the same take. The bank adds about 600 cells and five flops to the
+demapper.
+
+Snapshot toggles
+~~~~~~~~~~~~~~~~
+
+Only ``core_rst_n`` resets the request and acknowledge toggles of the
+overhead snapshot. In the partition the acknowledge is cleared by
+``snapshot_reset``, a register of the existing synchronized core reset on
+the receive clock, beside the write side's reset, and no snapshot is taken
+while it is high. The receive reset and the hold no longer clear it. In the
+register block a core reset loads each slice's request from its synchronized
+acknowledge, and the request then follows the acknowledge, toggled by each
+OH_CTRL write for that slice since the reset, until the slice's RX_RESET
+first reads clear. The toggles then agree also where the slice's clock
+stopped through the reset and its acknowledge was cleared only when the
+clock ran again. The top gains 8 flops and the partition one.
+
+BIP-8 counts
+~~~~~~~~~~~~
+
+The frame-start qualifier (``sl_valid``, ``sl_fs`` and the slice in service)
+and the 4-bit error count of each slice are registered on the ungated
+``core_clk`` with the register block's reset, in place of the deskew's input
+registers behind its clock gate and reset. The count reaches the counters in
+the same number of cycles as before.
+
+MSI capture
+~~~~~~~~~~~
+
+The deskew carries slice 0's MFAS 0 mark to the read side beside the OMFI 0
+mark. The slot counter keeps an 8-bit MFAS count, set to 0 at a frame start
+with the mark and counted at the others, and locked from the first mark after
+an alignment until the alignment is lost. The MSI capture of slot k needs the
+count locked and equal to 2 + k. Slice 0's received MFAS byte is no longer
+read.
+
+Sizes and budgets
+~~~~~~~~~~~~~~~~~
+
+With the repaired RTL the top's cells at the floorplan come to 3,974 um2,
+and a 222.210 um wide die (4,115 sites) starts it at 52.01%. The partition
+starts at 52.22% in its kept outline. The partition's ``st_*`` outputs have
+their own output budget, 693 ps at the top and 220 ps kept ("Port budgets",
+section "Slice stream and status").
