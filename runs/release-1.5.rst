@@ -96,7 +96,8 @@ utilization 52.22% and 52.01%; 39 M7 stripes with no top wire in them; all
 pass.
 
 CI (``.ci/run``) passed all 32 steps at 30905fa in a clean clone with an
-empty HOME, in 24.3 minutes, while the partition's working sign-off ran. Its
+empty HOME, in 24.3 minutes, while the partition's working sign-off ran,
+and again at ff69417 (after the release run) in 19.3 minutes. Its
 first run, at 3783b24, failed in its eco3-sources step on a race between two
 parallel steps that both wrote ECO 2's key file, which 30905fa removed.
 
