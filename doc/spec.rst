@@ -134,13 +134,15 @@ and no ``rx_rst_n<k>`` is needed after a stop. The monitor and the handshake
 are described in "ECO 2: receive clock monitor and write-side reset
 handshake" below.
 
-A slice out of service is held on the core side by ``cf_hold`` alone. Its
-FIFO read side stays in reset and the deskew ignores its words, so its
-BIP_COUNT and words read 0, and its SKEW from the next alignment, and the
-slices in service run as with every clock running. Its OOF, LOF and LOM bits in STATUS and ALARM and its OH_DATA come
-from the stopped side and are not defined. A write to OH_CTRL for it completes
-with BUSY set, and BUSY stays set until the slice, in service, clocked and in
-frame, takes a frame received after the write.
+A slice out of service is held on the core side by ``cf_hold`` alone, and
+the slices in service run as with every clock running. Its FIFO read side
+stays in reset and the deskew ignores its words, so it counts no BIP-8 errors
+and its words read 0, and its SKEW reads 0 from the next alignment. A count
+made before it left stays in BIP_COUNT until read. Its OOF, LOF and LOM bits
+in STATUS and ALARM and its OH_DATA come from the stopped side and are not
+defined. A write to OH_CTRL for it completes with BUSY set, and BUSY stays set
+until the slice, in service, clocked and in frame, takes a frame received
+after the write.
 
 The clock of a slice may stop and start again at any time, in or out of
 service. A slice that returns to service while its clock is stopped keeps
