@@ -344,10 +344,11 @@ SIGNOFF_THREADS_lagos_dmx_eco1 ?= 4
 SIGNOFF_THREADS_lagos_dmx_eco2 ?= 8
 .PHONY: signoff signoff-all signoff-partitions signoff-tops $(addprefix signoff-,$(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS))
 .PHONY: signoff-own-eco1 signoff-own-eco2
-# release 1.5 (eco3.mk). Release 1.3's five configurations and the ECO scripts that build their layouts
-# run at 677ff6e (make release-layouts, then make signoff-all), and the grade's sign-off
-# (make signoff-grade) reads release 1.3's layouts as its frozen starts.
-signoff: signoff-eco3
+# release 1.6 (eco4.mk). Release 1.5's layouts and sign-off (eco3.mk: make eco3, then make signoff-eco3)
+# run at 9660ae1. Release 1.3's five configurations and the ECO scripts that build their layouts run at
+# 677ff6e (make release-layouts, then make signoff-all), and the grade's sign-off (make signoff-grade)
+# reads release 1.3's layouts as its frozen starts.
+signoff: signoff-eco4
 .PHONY: release-layouts
 release-layouts: $(BUILD)/lagos_slice/6_final.gds $(BUILD)/lagos_slice/6_final.def $(SLICE_VIEWS) $(TOP)/6_final.gds $(TOP)/6_final.def \
   $(BUILD)/eco1/sources.done $(BUILD)/eco1/synth/lagos_dmx.v $(BUILD)/eco1/6_final.gds $(BUILD)/eco1/6_final.def \
@@ -376,3 +377,4 @@ include eco.mk
 include eco2.mk
 include grade.mk
 include eco3.mk
+include eco4.mk

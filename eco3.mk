@@ -139,11 +139,10 @@ $(ECO3)/slice_bench.f: $(ECO3)/sources.done
 	@{ for unit in $(ECO2_BENCH_RTL); do echo $(ECO3)/rtl/$$unit.sv; done; \
 	  echo sim/ICGx2_ASAP7_75t_R.sv; echo $(ECO3)/tb/lagos_slice_tb.sv; } > $@
 
-# release 1.5's hand-off views into the hand-off folder, then the grade's beside them. The partition's LEF
-# must carry release 1.3's outline and pins, so its SIZE and PIN sections are compared with release 1.0's
-# partition, whose outline and pins release 1.3 kept
+# release 1.5's hand-off views into the hand-off folder (make handoff writes release 1.6's). The
+# partition's LEF must carry release 1.3's outline and pins, so its SIZE and PIN sections are compared with
+# release 1.0's partition, whose outline and pins release 1.3 kept
 .PHONY: eco3-handoff
-handoff: eco3-handoff grade-handoff
 eco3-handoff: eco3-slice eco3-top $(SLICE_VIEWS)
 	$(MAKE) --no-print-directory RELEASE_TOP=$(ECO3)/lagos_dmx RELEASE_SLICE=$(ECO3)/lagos_slice \
 	  RELEASE_GDS=$(ECO3)/lagos_dmx/6_final.gds lagos_slice_SDC=constraints/lagos_slice_eco3.sdc \
