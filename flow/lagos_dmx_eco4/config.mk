@@ -20,8 +20,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # column, with the die's width on the site grid, and a 3.024 um strip for the west ports' buffers.
 # Rows stop half a micron east and west of a macro, so that the strip has rows, and 1.62 um north
 # and south, so that the 3 um gaps between partitions have none.
-export DIE_AREA = 0 0 222.210 157.140
-export CORE_AREA = 1.080 1.080 221.130 156.060
+export DIE_AREA = 0 0 222.642 157.140
+export CORE_AREA = 1.080 1.080 221.562 156.060
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../scripts/top_floorplan.tcl
 export IO_CONSTRAINTS = $(dir $(DESIGN_CONFIG))../scripts/top_pins.tcl
 export PDN_TCL = $(dir $(DESIGN_CONFIG))../scripts/top_pdn.tcl
