@@ -27,8 +27,8 @@ ends_partial = tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL'
 .PHONY: ci-eco2-sources ci-bench-slice-eco2 ci-bench-dmx-eco2 ci-mutants-slice-eco2 ci-mutants-dmx-eco2 ci-eco2-slice-bench
 .PHONY: $(addprefix ci-checks-,$(CHECK_MODES))
 .PHONY: ci-grade ci-bench-grade ci-grade-place ci-early-grade-slice ci-grade-synth ci-early-grade-dmx
-.PHONY: ci-eco3-sources ci-bench-slice-eco3 ci-bench-dmx-eco3 ci-mutants-slice-eco3 ci-mutants-dmx-eco3 ci-eco3-tests
-.PHONY: ci-eco3-slice-bench ci-eco3-place ci-early-eco3-slice ci-eco3-synth ci-early-eco3-dmx
+.PHONY: ci-eco3-sources ci-eco4-sources ci-bench-slice-eco4 ci-bench-dmx-eco4 ci-mutants-slice-eco4 ci-mutants-dmx-eco4 ci-eco4-tests
+.PHONY: ci-eco4-slice-bench ci-eco4-pins ci-eco4-place ci-early-eco4-slice ci-eco4-synth ci-early-eco4-dmx
 
 ci:
 	@rm -rf $(CI)/summary $(CI)/logs
@@ -39,11 +39,11 @@ ci:
 	exit $$status
 
 ci-steps: ci-mutants ci-bench ci-model ci-checks ci-selftest ci-latency-selftest ci-handoff-selftest ci-equiv ci-early ci-floorplan \
-  ci-eco2-slice-bench ci-eco3 ci-grade
+  ci-eco2-slice-bench ci-eco4 ci-grade
 
-# sign-off of the sources, and the error injection once the bench passes. Release 1.5's configurations stand
-# for ECO 1's and ECO 2's, whose patches they apply first.
-ci-bench: ci-bench-dmx ci-bench-slice ci-bench-slice-eco3 ci-bench-dmx-eco3
+# sign-off of the sources, and the error injection once the bench passes. Release 1.6's configurations stand
+# for ECO 1's to ECO 3's, whose patches they apply first.
+ci-bench: ci-bench-dmx ci-bench-slice ci-bench-slice-eco4 ci-bench-dmx-eco4
 
 ci-bench-dmx:
 	$(call ci_step,bench-dmx,signoff run -j $(BENCH_THREADS) signoff/lagos_dmx.toml --only $(BENCH_CHECKS) --out $(CI)/dmx_bench)
@@ -51,9 +51,9 @@ ci-bench-dmx:
 ci-bench-slice:
 	$(call ci_step,bench-slice,signoff run -j $(BENCH_THREADS) signoff/lagos_slice.toml --only $(BENCH_CHECKS) --out $(CI)/slice_bench)
 
-# the mutants of both of release 1.5's configurations; those of earlier releases, whose RTL, bench and patches
+# the mutants of both of release 1.6's configurations; those of earlier releases, whose RTL, bench and patches
 # no longer change, were judged by their release runs
-ci-mutants: ci-mutants-slice-eco3 ci-mutants-dmx-eco3
+ci-mutants: ci-mutants-slice-eco4 ci-mutants-dmx-eco4
 
 # the patched copies, once for both of the ECO's steps
 ci-eco1-sources:
@@ -169,8 +169,8 @@ ci-bench-grade: ci-eco2-sources
 	  && tail -n 1 $$log | grep -q '^SIGNOFF PARTIAL' && grep -q '^PASS  design' $$log \
 	  && grep -Eq '^[A-Z]+ +bench +19 of 20 items passed' $$log && grep -q 'fail run/test=jc_reject:' $$log)
 
-# after release 1.5's partition, so that the two never check the release partition's stages at once
-ci-grade-place: ci-synth-dmx ci-eco2-sources ci-eco3-place
+# after release 1.6's partition, so that the two never check the release partition's stages at once
+ci-grade-place: ci-synth-dmx ci-eco2-sources ci-eco4-place
 	$(call ci_step,grade-place,$(MAKE) --no-print-directory -j1 grade-slice-place)
 
 ci-early-grade-slice: ci-grade-place
@@ -184,49 +184,56 @@ ci-early-grade-dmx: ci-grade-synth
 	$(call ci_step,early-grade-dmx,$(SIGNOFF) signoff/lagos_dmx_1200.toml --early $(GRADE_BUILD)/lagos_dmx/synth/lagos_dmx.v \
 	  --out $(CI)/grade_dmx_early && $(ends_partial))
 
-# release 1.5: ECO 3's patched copies, both configurations' bench checks and mutants, each new test failing on
-# release 1.3's RTL and passing on release 1.5's, the partition's own bench, and both levels laid out as far as
-# their early checks
-ci-eco3: ci-bench-slice-eco3 ci-bench-dmx-eco3 ci-eco3-tests ci-eco3-slice-bench ci-early-eco3-slice ci-early-eco3-dmx
+# release 1.6: ECO 4's patched copies, both configurations' bench checks and mutants, each new test failing on
+# release 1.5's RTL and passing on release 1.6's, the partition's own bench, the committed pins against release
+# 1.0's partition, and both levels laid out as far as their early checks
+ci-eco4: ci-bench-slice-eco4 ci-bench-dmx-eco4 ci-eco4-tests ci-eco4-slice-bench ci-eco4-pins ci-early-eco4-slice ci-early-eco4-dmx
 
-# after ECO 2's copies, which the new runs' check on release 1.3's RTL reads, so that the two never write
-# ECO 2's key at once
+# ECO 3's copies after ECO 2's, and ECO 4's after both, since the new runs' check on release 1.5's RTL reads
+# ECO 3's, so that no two steps write one key at once
 ci-eco3-sources: ci-eco2-sources
 	$(call ci_step,eco3-sources,$(MAKE) --no-print-directory eco3-sources)
 
-ci-bench-slice-eco3: ci-eco3-sources
-	$(call ci_step,bench-slice-eco3,signoff run -j $(BENCH_THREADS) signoff/lagos_slice_eco3.toml --only $(BENCH_CHECKS) --out $(CI)/slice_eco3_bench)
+ci-eco4-sources: ci-eco3-sources
+	$(call ci_step,eco4-sources,$(MAKE) --no-print-directory eco4-sources)
 
-ci-bench-dmx-eco3: ci-eco3-sources
-	$(call ci_step,bench-dmx-eco3,signoff run -j $(BENCH_THREADS) signoff/lagos_dmx_eco3.toml --only $(BENCH_CHECKS) --out $(CI)/dmx_eco3_bench)
+ci-bench-slice-eco4: ci-eco4-sources
+	$(call ci_step,bench-slice-eco4,signoff run -j $(BENCH_THREADS) signoff/lagos_slice_eco4.toml --only $(BENCH_CHECKS) --out $(CI)/slice_eco4_bench)
 
-ci-mutants-slice-eco3: ci-eco3-sources
-	$(call ci_step,mutants-slice-eco3,signoff run -j $(MUTANT_THREADS) signoff/lagos_slice_eco3.toml --only mutants --out $(CI)/slice_eco3_mutants)
+ci-bench-dmx-eco4: ci-eco4-sources
+	$(call ci_step,bench-dmx-eco4,signoff run -j $(BENCH_THREADS) signoff/lagos_dmx_eco4.toml --only $(BENCH_CHECKS) --out $(CI)/dmx_eco4_bench)
 
-ci-mutants-dmx-eco3: ci-eco3-sources
-	$(call ci_step,mutants-dmx-eco3,signoff run -j $(MUTANT_THREADS) signoff/lagos_dmx_eco3.toml --only mutants --out $(CI)/dmx_eco3_mutants)
+ci-mutants-slice-eco4: ci-eco4-sources
+	$(call ci_step,mutants-slice-eco4,signoff run -j $(MUTANT_THREADS) signoff/lagos_slice_eco4.toml --only mutants --out $(CI)/slice_eco4_mutants)
 
-ci-eco3-tests: ci-eco3-sources
-	$(call ci_step,eco3-tests,$(MAKE) --no-print-directory eco3-tests)
+ci-mutants-dmx-eco4: ci-eco4-sources
+	$(call ci_step,mutants-dmx-eco4,signoff run -j $(MUTANT_THREADS) signoff/lagos_dmx_eco4.toml --only mutants --out $(CI)/dmx_eco4_mutants)
 
-ci-eco3-slice-bench: ci-eco3-sources
-	$(call ci_step,eco3-slice-bench,$(MAKE) --no-print-directory $(BUILD)/eco3/slice_bench.f \
-	  && PERIOD_NS=0.941 tests/partition_bench.sh $(BUILD)/eco3/slice_bench.f)
+ci-eco4-tests: ci-eco4-sources
+	$(call ci_step,eco4-tests,$(MAKE) --no-print-directory eco4-tests)
 
-# the partition in release 1.3's pins, read from the release partition that the top's synthesis step built,
-# and its floorplan targets, since its outline holds a new netlist
-ci-eco3-place: ci-synth-dmx ci-eco3-sources
-	$(call ci_step,eco3-place,$(MAKE) --no-print-directory -j1 eco3-slice-place \
-	  && python3 scripts/check_floorplan.py $(ECO3)/lagos_slice/3_place.def --config flow/lagos_slice_eco3/config.mk \
-	    --start $(ECO3)/lagos_slice/2_floorplan.def)
+ci-eco4-slice-bench: ci-eco4-sources
+	$(call ci_step,eco4-slice-bench,$(MAKE) --no-print-directory $(BUILD)/eco4/slice_bench.f \
+	  && PERIOD_NS=0.941 tests/partition_bench.sh $(BUILD)/eco4/slice_bench.f)
 
-ci-early-eco3-slice: ci-eco3-place
-	$(call ci_step,early-eco3-slice,$(SIGNOFF) signoff/lagos_slice_eco3.toml --early $(ECO3)/lagos_slice/3_place.def \
-	  --out $(CI)/eco3_slice_early && $(ends_partial))
+# the committed pin file against the routed release partition that the top's synthesis step built
+ci-eco4-pins: ci-synth-dmx
+	$(call ci_step,eco4-pins,$(MAKE) --no-print-directory eco4-pins-check)
 
-ci-eco3-synth: ci-eco3-place
-	$(call ci_step,eco3-synth,$(MAKE) --no-print-directory -j1 eco3-slice && $(eco3_make) lagos_dmx-synth)
+# the partition in release 1.3's pins, and its floorplan targets, since its outline holds a new netlist. After
+# the release partition's steps, so that the two never run at once
+ci-eco4-place: ci-synth-dmx ci-eco4-sources
+	$(call ci_step,eco4-place,$(MAKE) --no-print-directory -j1 eco4-slice-place \
+	  && python3 scripts/check_floorplan.py $(ECO4)/lagos_slice/3_place.def --config flow/lagos_slice_eco4/config.mk \
+	    --start $(ECO4)/lagos_slice/2_floorplan.def)
 
-ci-early-eco3-dmx: ci-eco3-synth
-	$(call ci_step,early-eco3-dmx,$(SIGNOFF) signoff/lagos_dmx_eco3.toml --early $(ECO3)/lagos_dmx/synth/lagos_dmx.v \
-	  --out $(CI)/eco3_dmx_early && $(ends_partial))
+ci-early-eco4-slice: ci-eco4-place
+	$(call ci_step,early-eco4-slice,$(SIGNOFF) signoff/lagos_slice_eco4.toml --early $(ECO4)/lagos_slice/3_place.def \
+	  --out $(CI)/eco4_slice_early && $(ends_partial))
+
+ci-eco4-synth: ci-eco4-place
+	$(call ci_step,eco4-synth,$(MAKE) --no-print-directory -j1 eco4-slice && $(eco4_make) lagos_dmx-synth)
+
+ci-early-eco4-dmx: ci-eco4-synth
+	$(call ci_step,early-eco4-dmx,$(SIGNOFF) signoff/lagos_dmx_eco4.toml --early $(ECO4)/lagos_dmx/synth/lagos_dmx.v \
+	  --out $(CI)/eco4_dmx_early && $(ends_partial))

@@ -1,17 +1,18 @@
 # the top that the checks read: lagos_dmx as released, lagos_dmx_eco1, the top after ECO 1, lagos_dmx_eco2,
 # that top with the partition after ECO 2, lagos_dmx_1200, the 1.2 GHz grade's top on its own partition, or
-# lagos_dmx_eco3, release 1.5's top on its own partition
+# lagos_dmx_eco3, release 1.5's top on its own partition, or lagos_dmx_eco4, release 1.6's
 OWN_TOP ?= lagos_dmx
 OWN_GRADE = $(if $(filter lagos_dmx_1200,$(OWN_TOP)),1200)
 # a top laid out again from its own synthesis, with its own partition, constraints and settings
-OWN_AGAIN = $(if $(OWN_GRADE),$(OWN_GRADE),$(if $(filter lagos_dmx_eco3,$(OWN_TOP)),eco3))
+OWN_AGAIN = $(if $(OWN_GRADE),$(OWN_GRADE),$(if $(filter lagos_dmx_eco3 lagos_dmx_eco4,$(OWN_TOP)),$(OWN_TOP:lagos_dmx_%=%)))
 OWN_SLICE = $(if $(filter lagos_dmx_eco2,$(OWN_TOP)),lagos_slice_eco2,$(if $(OWN_AGAIN),lagos_slice_$(OWN_AGAIN),lagos_slice))
 # the patched copies of the RTL and the bench that the simulations read
-OWN_SOURCES = $(if $(filter lagos_dmx_eco1,$(OWN_TOP)),$(BUILD)/eco1,$(if $(filter lagos_dmx_eco2 lagos_dmx_1200,$(OWN_TOP)),$(BUILD)/eco2,$(if $(filter lagos_dmx_eco3,$(OWN_TOP)),$(BUILD)/eco3)))
+OWN_SOURCES = $(if $(filter lagos_dmx_eco1,$(OWN_TOP)),$(BUILD)/eco1,$(if $(filter lagos_dmx_eco2 lagos_dmx_1200,$(OWN_TOP)),$(BUILD)/eco2,$(if $(filter lagos_dmx_eco3 lagos_dmx_eco4,$(OWN_TOP)),$(BUILD)/$(OWN_AGAIN))))
 OWN = $(BUILD)/own$(if $(filter-out lagos_dmx,$(OWN_TOP)),_$(OWN_TOP))
 # the grade's levels, constraints and flow settings, and its core_clk period for the simulations
 OWN_LEVELS = $(if $(OWN_GRADE),$(BUILD)/g$(OWN_GRADE),$(if $(OWN_AGAIN),$(BUILD)/$(OWN_AGAIN),$(BUILD)))
-OWN_SLICE_SDC = $(if $(OWN_AGAIN),constraints/lagos_slice_$(OWN_AGAIN).sdc,$(lagos_slice_SDC))
+# release 1.6 keeps release 1.5's partition constraints
+OWN_SLICE_SDC = $(if $(OWN_AGAIN),constraints/lagos_slice_$(OWN_AGAIN:eco4=eco3).sdc,$(lagos_slice_SDC))
 OWN_TOP_SDC = $(if $(OWN_GRADE),constraints/lagos_dmx_$(OWN_GRADE).sdc,$(lagos_dmx_SDC))
 OWN_SLICE_CONFIG = $(if $(OWN_AGAIN),flow/lagos_slice_$(OWN_AGAIN)/config.mk,flow/lagos_slice/config.mk)
 OWN_TOP_CONFIG = $(if $(OWN_AGAIN),flow/lagos_dmx_$(OWN_AGAIN)/config.mk,flow/lagos_dmx/config.mk)
@@ -32,7 +33,7 @@ OWN_INPUTS = $(OWN)/placed/lagos_slice.v $(OWN)/placed/lagos_dmx.v
 else ifeq ($(OWN_STAGE),final)
 own_netlist = $(BUILD)/signoff/$(1)/layout/final.v
 own_parasitics = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
-own_def = $(if $(filter lagos_dmx_eco1 lagos_dmx_eco2,$(1)),$(BUILD)/eco1,$(if $(filter lagos_slice_eco2,$(1)),$(BUILD)/eco2/slice,$(if $(filter %_1200,$(1)),$(BUILD)/g1200/$(1:_1200=),$(if $(filter %_eco3,$(1)),$(BUILD)/eco3/$(1:_eco3=),$(BUILD)/$(1)))))/6_final.def
+own_def = $(if $(filter lagos_dmx_eco1 lagos_dmx_eco2,$(1)),$(BUILD)/eco1,$(if $(filter lagos_slice_eco2,$(1)),$(BUILD)/eco2/slice,$(if $(filter %_1200,$(1)),$(BUILD)/g1200/$(1:_1200=),$(if $(filter %_eco3,$(1)),$(BUILD)/eco3/$(1:_eco3=),$(if $(filter %_eco4,$(1)),$(BUILD)/eco4/$(1:_eco4=),$(BUILD)/$(1))))))/6_final.def
 OWN_INPUTS =
 else
 $(error OWN_STAGE is final or placed, not $(OWN_STAGE))
@@ -151,7 +152,7 @@ own-random-start: $(if $(OWN_SOURCES),$(OWN_SOURCES)/lagos_dmx_tb.f)
 	  PERIOD_NS=$(OWN_PERIOD_NS) tests/random_start.sh)
 
 # the partition's own bench, the only one that sees a stale fifo word, at the level's period
-OWN_SLICE_BENCH = $(if $(filter eco3,$(OWN_AGAIN)),$(BUILD)/eco3/slice_bench.f,$(BUILD)/eco2/slice_bench/patched.f)
+OWN_SLICE_BENCH = $(if $(filter eco3 eco4,$(OWN_AGAIN)),$(BUILD)/$(OWN_AGAIN)/slice_bench.f,$(BUILD)/eco2/slice_bench/patched.f)
 own-slice-bench: $(OWN_SLICE_BENCH)
 	$(call own_run,slice_bench,PERIOD_NS=$(OWN_PERIOD_NS) tests/partition_bench.sh $(OWN_SLICE_BENCH))
 
