@@ -14,7 +14,8 @@ are cases that no run drove before, and V6 to V9 are faults of the released
 RTL or of the specification that the new runs found. ECO 2 (release 1.3)
 closes V6 and V7, and its own cases are listed in "ECO 2: receive clock
 monitor and write-side reset handshake" below. ECO 3 (release 1.5) closes V8
-and V9 and the faults listed in "ECO 3: repairs of release 1.5".
+and V9 and the faults listed in "ECO 3: repairs of release 1.5", and ECO 4
+(release 1.6) those listed in "ECO 4: repairs of release 1.6".
 
 A serious fault delivers wrong client data, loses a transfer or misses a
 target of the specification. A moderate one gives wrong data only to a client
@@ -706,3 +707,102 @@ F1 to F8 come from the review of that plan against the requirements.
        was not simulated.
      - ``test=bip_disabled``, ``test=crossings`` (concurrency)
      - comment fixed, re-entry listed
+
+
+ECO 4: repairs of release 1.6
+-----------------------------
+
+Release 1.6 repairs two faults of release 1.5's RTL: after a change of MFAS
+phase that kept the slices aligned, every MSI register held another slot's
+PSI byte for up to 278 frames, and a receive clock that ran again while
+``core_rst_n`` was asserted left its slice at a stale frame position. The top
+keeps its own copy of slice 0's multiframe lock and writes a captured PSI byte
+only when an MFAS byte confirms the count. The partition's clock monitor runs
+through a core reset, and a new flag keeps the receive-side reset that a lost
+clock owes. Both levels are laid out again. G1 to G7 come from the review of
+that plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 25 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - status
+   * - G1
+     - A core reset of 200 ns with every receive clock running would report
+       every clock lost 15 ns into the reset, and restart every slice, if
+       the core reset cleared the flops that sample the divider.
+     - serious
+     - Not a fault. The divider's synchronizer and its last value have no
+       reset, so a running clock's changes are seen through a core reset,
+       and no slice whose clock runs throughout sets the restart flag.
+     - ``test=rx_restart_core_reset`` (the slices whose clocks run keep
+       framing), ``test=resets``
+     - no fault
+   * - G2
+     - ``rx_rst_n<k>`` pulsed while the clock is stopped clears the restart
+       flag and the count, so RX_RESET could read 0 for about 15 ns before
+       the monitor reports the loss again.
+     - moderate
+     - Not a fault. The reset synchronizers sample the raw reset on
+       ``rx_clk``, so the receive side's write reset keeps the value it had at
+       the stop. If it was 0, the write-side flag stays set. If it was 1, its
+       synchronized copy keeps RX_RESET at 1. A set of the restart flag wins
+       over a clear.
+     - ``eco4-slice-bench`` (``rx_rst_n`` while the clock is stopped)
+     - no fault
+   * - G3
+     - An alignment taken on an MFAS 0 mark that the partition sends while it
+       rides out the misses of a phase change starts the top's lock with no
+       misses. The top then unlocks and relocks up to 4 frames after the
+       partition, and up to 4 slots of the new phase are captured a
+       multiframe later.
+     - minor
+     - None. The top cannot see the partition's miss count without a new
+       pin. The confirmation still writes no other slot's byte, and an
+       alignment restart clears the lock, its misses and any held capture,
+       so the mark sets the lock at every alignment.
+     - reasoned, not simulated
+     - listed
+   * - G4
+     - Errored MFAS bytes in the frames of counts 2 + k and 3 + k lose slot
+       k's capture for that multiframe, while the interface's rule named the
+       count alone.
+     - moderate
+     - The interface states the confirmation rule, so a bench written from it
+       expects the lost capture.
+     - ``test=msi_mfas_error`` (single errored bytes),
+       ``test=msi_phase_change``
+     - stated in the interface
+   * - G5
+     - A slice whose ``core_clk`` the top gates off while it is out of
+       service cannot see a stop of its receive clock, and could return with
+       its old framing.
+     - moderate
+     - Not a fault. ``cf_hold`` holds the receive side in reset whenever its
+       clock runs, and the hold is removed only with the clock running, so a
+       slice always returns to service from OOF.
+     - ``test=crossings`` (rx_stop, OTUC3 and OTUC2 with a clock stopped,
+       rx_stop_leaving_step)
+     - no fault
+   * - G6
+     - At power-up with only ``core_rst_n`` asserted, the divider, the count
+       and the restart flag stay unknown.
+     - moderate
+     - The receive side's registers are cleared only by ``rx_rst_n<k>`` or
+       the hold, in release 1.5 as in 1.6, so every ``rx_rst_n<k>`` must be
+       asserted at power-up. The interface's "Resets" now says so.
+     - ``make own-x-reset``, ``make own-random-start``
+     - stated in the interface
+   * - G7
+     - A stop shorter than the monitor's threshold inside a core reset is
+       not seen, and the slice keeps its frame position.
+     - minor
+     - None. A stop shorter than 16 ``core_clk`` cycles is treated as a
+       running clock in or out of a reset, as the specification states.
+     - reasoned, not simulated
+     - stated in the specification

@@ -367,12 +367,15 @@ then holds that frame. Only ``core_rst_n`` withdraws a pending request, and
 BUSY then reads 0.
 
 The received MSI of slot k of slice s is PSI byte 2 + k of slice s, captured
-in the frame of the aligned stream whose MFAS count is 2 + k. That count is
-set to 0 at each frame that carries slice 0's MFAS 0 mark and counts frame
-starts, so it follows the slice's locked multiframe and one errored MFAS byte
-does not move it. No MSI is captured after an alignment until its first MFAS
-0 mark, so the MSI of every slot has been captured 22 frames (26 us) after
-alignment.
+in a locked frame of the aligned stream whose MFAS count is 2 + k. The count
+follows slice 0's MFAS bytes by the multiframe lock of "Framing", so one
+errored MFAS byte does not move it, and it is set to 0 by slice 0's MFAS 0
+mark at the first frame of each alignment. A captured byte is written only if
+the MFAS byte of its own frame or of the next frame agrees with the count. The
+MSI of every slot has been captured 22 frames (26 us) after alignment. After a
+change of MFAS phase that keeps the slices aligned, the registers keep their
+values until the new phase is locked, 7 frames after the change, and then
+follow it.
 
 Operation
 ---------
@@ -493,7 +496,10 @@ gate is open while the port reset of its domain is asserted and for 8 cycles
 after its release, and for 16 cycles at the start and at the end of an
 out-of-service hold. The steady hold does not open it. While a reset is
 asserted, the ports behind it refuse transfers: ``reg_ack`` stays low,
-``cl_valid<j>`` stays low and slice words are dropped.
+``cl_valid<j>`` stays low and slice words are dropped. At power-up every
+reset must be asserted, each ``rx_rst_n<k>`` with its receive clock running,
+because the receive side of a slice is cleared only by its ``rx_rst_n<k>`` or
+the hold.
 
 =============  ==============================================================  ======================
 reset          what it does alone                                              bench
@@ -509,17 +515,20 @@ rx_rst_n<k>    Slice k's receive side and FIFO are cleared and its words are   `
                assertion while ``rx_clk<k>`` is stopped reaches the receive
                side as a hold once the clock runs, and RX_RESET reads 1 until
                then.
-core_rst_n     Every ``core_clk`` register of both levels is cleared: the      ``resets``,
-               register block with all configuration, the alignment, the       ``crossings``
-               client state, the lanes and the FIFO write sides, and the       (fifo_resets,
-               register port's handshake on both clocks. ``cl_valid<j>``,      snapshot_resets,
-               ``cl_id<j>`` and ``cl_data<j>`` are 0 from the fourth           held_request,
-               ``core_clk`` edge after assertion. The receive sides whose      rx_stop_core_reset),
-               clocks run keep their framing state. A slice whose              ``eco2-slice-bench``
-               ``rx_clk<k>`` is stopped reads RX_RESET 1 until its clock       (clock stopped)
-               runs, and it is then reset and frames again from OOF. After
-               the release every register holds its reset value, so the
-               datapath is out of service.
+core_rst_n     Every ``core_clk`` register of both levels is cleared but the   ``resets``,
+               partition's receive clock monitor and its flag of a             ``crossings``
+               receive-side reset owed after a lost clock, which               (fifo_resets,
+               ``rx_rst_n<k>`` clears: the register block with all             snapshot_resets,
+               configuration, the alignment, the client state, the lanes and   held_request,
+               the FIFO write sides, and the register port's handshake on      rx_stop_core_reset,
+               both clocks. ``cl_valid<j>``, ``cl_id<j>`` and ``cl_data<j>``   eco4),
+               are 0 from the fourth ``core_clk`` edge after assertion. The    ``eco2-slice-bench``
+               receive sides whose clocks run throughout keep their framing    (clock stopped)
+               state. A slice whose ``rx_clk<k>`` stops before or during the
+               reset reads RX_RESET 1 until its clock runs, also when it runs
+               again before the release, and it is then reset and frames
+               again from OOF. After the release every register holds its
+               reset value, so the datapath is out of service.
 reg_rst_n      The register port on ``reg_clk`` and its handshake on the core  ``resets``,
                side are cleared. Registers and traffic are not affected.       ``crossings``
                                                                                (held_request)
@@ -745,8 +754,10 @@ few frames                                with it REALIGN is set and ALIGNED cle
                                           within 2 frames, the datapath realigns and the
                                           clients restart. No corrupt word reaches a lane.
 ``core_rst_n`` while ``rx_clk<k>`` is     The slices whose clocks run keep framing. The         ``crossings``
-stopped                                   stopped slice reads RX_RESET 1 until its clock runs,  (rx_stop_core_reset),
-                                          and is then reset and frames from OOF.                ``eco2-slice-bench``
+stopped, or ``rx_clk<k>`` stopped         stopped slice reads RX_RESET 1 until its clock runs,  (rx_stop_core_reset,
+during ``core_rst_n``                     also when it runs again before the release, and is    eco4),
+                                          then reset and frames from OOF within 2 frames. It    ``eco2-slice-bench``
+                                          counts no BIP-8 errors from its old frame position.
 ``rx_rst_n<k>`` while ``rx_clk<k>`` is    The reset reaches the receive side as a hold once     ``eco2-slice-bench``
 stopped                                   the clock runs, and RX_RESET reads 1 until the
                                           receive side has been reset. No stale word enters

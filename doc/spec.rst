@@ -165,7 +165,10 @@ to 5 frame periods after the restart.
 
 A core reset while one receive clock is stopped leaves the slices whose
 clocks run in frame, as "LAGOS-DMX interface", section "Resets" states, and
-holds the stopped slice with RX_RESET set until its clock runs.
+holds the stopped slice with RX_RESET set until its clock runs. The stop is
+kept through the reset, so the slice is reset when its clock runs, also when
+it runs again before the release, and also when it stopped during the reset
+("ECO 4", section "Receive clock restart during a core reset").
 
 Partition ``lagos_slice``
 -------------------------
@@ -407,8 +410,8 @@ top core area                     13,944 um2            34,008 um2 less 18,480 u
 top utilization                   52.2%                 7,274 um2 over 13,944 um2
 ================================  ====================  ===========================================
 
-The table is the first estimate. As built for release 1.5, the die is
-222.210 x 157.140 um (34,918 um2) and each partition 115.398 x 35.640 um. The
+The table is the first estimate. As built for release 1.6, the die is
+222.642 x 157.140 um (34,986 um2) and each partition 115.398 x 35.640 um. The
 die's width is set on the 0.054 um site grid so that the top starts at 52%
 with its synthesized cells, and its height by the partition column. Partition k stands at
 x = 3.024 um, east of the 3.024 um west strip, with its bottom at y = 117.456,
@@ -418,8 +421,8 @@ x = 3.024 um, east of the 3.024 um west strip, with its bottom at y = 117.456,
 north channel over the column (4.044 um after the snap) belongs to the top and
 holds the clock entry. No plain channel is wider than 12 um. The starting
 utilization of the top, counted as above at the floorplan, is 52.01%, and that
-of the partition 52.22% (the project's floorplan check on release 1.5's
-layouts, run E3). The check accepts one site of the top's width (0.03 points)
+of the partition 52.24% (the project's floorplan check on release 1.6's
+layouts, run E4). The check accepts one site of the top's width (0.03 points)
 and one site and one row of the partition (0.44 points) around 52%.
 
 West strip
@@ -739,22 +742,23 @@ The change adds three parts to the reset block, all on the partition's
   ``hold_request`` in place of ``cf_hold``. The flop stands at the
   ``cf_hold`` pin and drives the existing route. It is set by ``cf_hold``, or
   by the flag once the synchronized core and receive resets have been low for
-  a cycle. With the clock running, the write side's own reset is still seen
+  a cycle, or by the restart flag of "ECO 4" through any reset. With the clock running, the write side's own reset is still seen
   in that cycle and clears the flag, so ``core_rst_n`` and ``rx_rst_n`` raise
   no hold and the receive side keeps its framing state. With the clock
   stopped the flag stays set and the request follows, so the slice is reset
   as soon as its clock runs. The request ends one ``core_clk`` cycle after
   ``cf_hold`` falls, which only delays the end of the hold by that cycle.
 * Receive clock monitor. The flop ``rx_divider`` divides the ungated
-  ``rx_clk`` by two. It is reset by the receive side's synchronized resets,
-  so it is never unknown. A two-flop synchronizer takes it into ``core_clk``,
-  and the 5-bit saturating count ``stop_count`` counts the ``core_clk``
-  cycles since its last change. The clock is lost when the count reaches
-  16. The count is held at 0 while ``cf_hold`` or the core side's
-  synchronized resets are asserted, because the hold and the flag already
-  cover a stop then, and because the count of a slice whose ``core_clk`` the
-  top gates off would otherwise be frozen near 16 and report a loss when the
-  slice returns.
+  ``rx_clk`` by two. It is reset by the receive side's synchronized
+  ``rx_rst_n``, so it is never unknown, and runs through a core reset. A
+  two-flop synchronizer takes it into ``core_clk``, and the 5-bit saturating
+  count ``stop_count`` counts the ``core_clk`` cycles since its last change.
+  The clock is lost when the count reaches 16. The count is held at 0 while
+  ``cf_hold`` or the synchronized ``rx_rst_n`` is asserted, because the hold
+  and the receive reset already cover a stop then, and because the count of a
+  slice whose ``core_clk`` the top gates off would otherwise be frozen near
+  16 and report a loss when the slice returns. A core reset does not clear
+  it, so a stop before or during the reset is seen.
 
 =====================================  ========================  ==============================================
 monitor figure                         value                     derivation
@@ -903,11 +907,8 @@ MSI capture
 ~~~~~~~~~~~
 
 The deskew carries slice 0's MFAS 0 mark to the read side beside the OMFI 0
-mark. The slot counter keeps an 8-bit MFAS count, set to 0 at a frame start
-with the mark and counted at the others, and locked from the first mark after
-an alignment until the alignment is lost. The MSI capture of slot k needs the
-count locked and equal to 2 + k. Slice 0's received MFAS byte is no longer
-read.
+mark, and the MSI capture follows slice 0's multiframe from that mark on
+(see "ECO 4", section "MSI capture", for the count that release 1.6 keeps).
 
 Sizes and budgets
 ~~~~~~~~~~~~~~~~~
@@ -917,3 +918,73 @@ and a 222.210 um wide die (4,115 sites) starts it at 52.01%. The partition
 starts at 52.22% in its kept outline. The partition's ``st_*`` outputs have
 their own output budget, 693 ps at the top and 220 ps kept ("Port budgets",
 section "Slice stream and status").
+
+
+ECO 4: repairs of release 1.6
+-----------------------------
+
+Release 1.6 repairs two faults of release 1.5's RTL, one in each level, and
+lays both levels out again from the repaired RTL (``eco4.mk``). The RTL and
+bench changes live in ``eco/eco4`` as ``rtl.patch`` and ``tb.patch``, applied
+after ECO 3's patches to copies under ``build/eco4``. The partition takes its
+pins from a committed copy of release 1.0's partition pins
+(``flow/lagos_slice_eco4/release_pins.tcl``, written and compared by ``make
+eco4-pins`` and ``make eco4-pins-check``), so its outline, pins and LEF stay.
+The top is sized again at 52% by its width. No port of either level changes.
+``signoff/lagos_slice_eco4.toml`` and ``signoff/lagos_dmx_eco4.toml`` sign
+the two levels with release 1.0's limits. The partition keeps its
+``[frozen]`` table against release 1.0's partition (ports, pins, pin order
+and outline). The top has none, because its ports come from unchanged RTL
+and a frozen start would need release 1.0's top laid out in every release
+run.
+
+MSI capture
+~~~~~~~~~~~
+
+The overhead block keeps slice 0's multiframe on the aligned stream. At
+slice 0's frame-start word it compares the descrambled MFAS byte with an
+8-bit expected count and applies the partition's lock rule ("LAGOS-DMX
+interface", section "Framing"). While locked the count runs on, the fifth
+disagreeing byte in a row unlocks it, and two bytes in sequence lock it at
+the received phase. Slice 0's MFAS 0 mark sets the lock at count 0 where the
+count disagrees, and a restart of the alignment clears the lock.
+
+In a locked frame whose count is 2 + k, the PSI bytes of the four slices are
+held, and at the next frame start they are written to slot k if that frame's
+MFAS byte agreed with the count or the new frame's agrees with the count
+plus 1. One errored MFAS byte thus loses no capture. After a change of MFAS
+phase, the frames that still run on the old count (up to 4) fail both tests
+and write nothing, and the new phase is locked 7 frames after the change.
+Slot 19 is written at the start of the frame with MFAS 22, 22 frames after
+alignment, as before. The slot counter no longer keeps an MFAS count.
+
+Receive clock restart during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.5 the synchronized core reset cleared ``stop_count`` and held
+the divider, so a stop was forgotten during a core reset. When the clock ran
+again before the release, the core reset's own write-side reset cleared
+``reset_owed`` and no hold reached the receive side, which kept its old frame
+position. The monitor now runs through a core reset (see "ECO 2", section
+"Function"), and a new flag, ``restart_owed``, records the receive-side reset
+that a lost clock owes:
+
+* It is set while the clock is lost, and a set wins over a clear.
+* It is cleared when the receive side's reset, taken into ``core_clk`` by a
+  new two-flop synchronizer, is seen, or by the synchronized ``rx_rst_n``,
+  which reaches the receive side itself once the clock runs.
+* It requests the hold through any reset, and holds the FIFO read side in
+  reset and STATUS.RX_RESET at 1.
+
+A slice whose clock runs throughout a core reset never sets the flag and
+keeps its framing state. The core reset clears neither the flag nor the
+count, and ``rx_rst_n<k>`` clears both, so after power-up they are known
+once ``rx_rst_n<k>`` has been asserted, as the receive side's registers are.
+The partition gains 3 flops.
+
+Sizes
+~~~~~
+
+With the repaired RTL the top's cells at the floorplan come to 4,009 um2,
+and a 222.642 um wide die (4,123 sites) starts it at 52.01%. The partition
+starts at 52.24% in its kept outline.

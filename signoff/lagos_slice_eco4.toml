@@ -155,7 +155,7 @@ top = "lagos_slice_tb"
 files = ["build/eco4/tb/lagos_slice_tb.sv"]
 plusargs = ["+test=v6", "+test=core_reset", "+test=rx_reset", "+test=stop", "+test=edges", "+test=resets", "+test=sweep", "+test=owed_hold"]
 
-# release 1.3's partition is the outline: its ports, pins and their order stay, so release 1.5 drops in.
+# release 1.3's partition is the outline: its ports, pins and their order stay, so release 1.6 drops in.
 # Release 1.3 kept release 1.0's pins.
 [frozen]
 start = "build/lagos_slice/6_final.def"
