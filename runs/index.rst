@@ -111,6 +111,21 @@ E3 was judged by whole sign-off runs of both levels in the working checkout
 (the partition's passed; the top's power, IR and levels ran again once the
 partition's report stood, and passed), and by the own checks.
 
+Release 1.6, ``lagos_slice_eco4`` and ``lagos_dmx_eco4``
+--------------------------------------------------------
+
+=====  ========  =========  =================  ==========  ========  ===  ==============================
+run    commit    level      core_clk WNS       hold        overflow  DRC  die (um)
+                            / TNS
+=====  ========  =========  =================  ==========  ========  ===  ==============================
+E4     baffaa8   partition  +74.9 / 0          +12.0       1 (*)     0    115.4 x 35.6
+E4     baffaa8   top        +150.9 / 0         +9.9        45 (*)    0    222.6 x 157.1
+=====  ========  =========  =================  ==========  ========  ===  ==============================
+
+E4 ran in the release clone, whose ``build/`` began empty, and its slack is
+that of ``signoff run --only slack,electrical`` on its layouts. The release
+run judged the same layouts (see "Release 1.6").
+
 n/r: not run. Overflow is that of global routing; DRC is the router's count
 after detailed routing. (*) the router's final global-route count of tracks
 over capacity, with no gcell edge short of tracks; detailed routing left no
@@ -147,6 +162,8 @@ release 1.4        "Release 1.4" (one release run of both grade configurations a
                    677ff6e)
 E3                 "E3: release 1.5's layout"
 release 1.5        "Release 1.5"
+E4                 "E4: release 1.6's layout"
+release 1.6        "Release 1.6"
 =================  ==================================================================
 
 Cell counts
