@@ -84,6 +84,23 @@ lagos_dmx_eco3,setup_slack_ns,0.110978
 lagos_dmx_eco3,synth_cells,20572
 lagos_dmx_eco3,timed_endpoints,35332
 lagos_dmx_eco3,wire_length_um,224377
+lagos_dmx_eco4,bench_cycles,87106
+lagos_dmx_eco4,bench_latency_cycles,9
+lagos_dmx_eco4,bench_line_gbps,435.4
+lagos_dmx_eco4,bench_port_latency_ns,21.641
+lagos_dmx_eco4,cell_area_um2,5516.01
+lagos_dmx_eco4,core_area_um2,34170.3
+lagos_dmx_eco4,die_area_um2,34986
+lagos_dmx_eco4,excepted_endpoints,508
+lagos_dmx_eco4,exceptions,10
+lagos_dmx_eco4,hold_slack_ns,0.009939
+lagos_dmx_eco4,max_delays_ns,0.94
+lagos_dmx_eco4,period_ns,0.941
+lagos_dmx_eco4,power_mw,129.812
+lagos_dmx_eco4,setup_slack_ns,0.150882
+lagos_dmx_eco4,synth_cells,20765
+lagos_dmx_eco4,timed_endpoints,35584
+lagos_dmx_eco4,wire_length_um,236201
 lagos_slice,bench_cycles,87038
 lagos_slice,bench_latency_cycles,9
 lagos_slice,bench_line_gbps,435.4
@@ -152,3 +169,20 @@ lagos_slice_eco3,setup_slack_ns,0.077585
 lagos_slice_eco3,synth_cells,8862
 lagos_slice_eco3,timed_endpoints,17008
 lagos_slice_eco3,wire_length_um,64622.4
+lagos_slice_eco4,bench_cycles,87106
+lagos_slice_eco4,bench_latency_cycles,9
+lagos_slice_eco4,bench_line_gbps,435.4
+lagos_slice_eco4,bench_port_latency_ns,21.641
+lagos_slice_eco4,cell_area_um2,2407.42
+lagos_slice_eco4,core_area_um2,3791.21
+lagos_slice_eco4,die_area_um2,4112.78
+lagos_slice_eco4,excepted_endpoints,824
+lagos_slice_eco4,exceptions,10
+lagos_slice_eco4,hold_slack_ns,0.011979
+lagos_slice_eco4,max_delays_ns,0.94
+lagos_slice_eco4,period_ns,0.941
+lagos_slice_eco4,power_mw,7.03263
+lagos_slice_eco4,setup_slack_ns,0.074855
+lagos_slice_eco4,synth_cells,8851
+lagos_slice_eco4,timed_endpoints,17020
+lagos_slice_eco4,wire_length_um,64491.3
