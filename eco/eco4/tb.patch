@@ -58,7 +58,7 @@ diff -ruN a/tb/lagos_dmx_tb.sv b/tb/lagos_dmx_tb.sv
 diff -ruN a/tb/run_eco4_msi.svh b/tb/run_eco4_msi.svh
 --- a/tb/run_eco4_msi.svh
 +++ b/tb/run_eco4_msi.svh
-@@ -0,0 +1,146 @@
+@@ -0,0 +1,152 @@
 +  // ECO 4: MSI capture across a change of the far end's multiframe phase
 +
 +  // first change at the frame that would carry MFAS 120, the second where the new count is 4
@@ -136,6 +136,7 @@ diff -ruN a/tb/run_eco4_msi.svh b/tb/run_eco4_msi.svh
 +    int from;
 +    logic [7:0] psi_five [4];
 +    logic [7:0] psi_sixteen [4];
++    logic [7:0] psi_sixteen_late [4];
 +    workload_plan();
 +    small_skews(skew, 20.0);
 +    bring_up(ALARM_FRAMES_RESET, skew, 1'b0);
@@ -165,6 +166,7 @@ diff -ruN a/tb/run_eco4_msi.svh b/tb/run_eco4_msi.svh
 +    for (int s = 0; s < SLICES; s++) begin
 +      psi_five[s] = 8'hE0 + 8'(s);
 +      psi_sixteen[s] = 8'h6A + 8'(s);
++      psi_sixteen_late[s] = 8'h93 + 8'(s);
 +    end
 +    from = change + 8;
 +    /* verilator unroll_disable */
@@ -175,7 +177,7 @@ diff -ruN a/tb/run_eco4_msi.svh b/tb/run_eco4_msi.svh
 +          patch_overhead(s, f, 3, PSI_COLUMN, psi_five[s]);
 +        end
 +        if (frame_mfas(f) == 16) begin
-+          patch_overhead(s, f, 3, PSI_COLUMN, psi_sixteen[s]);
++          patch_overhead(s, f, 3, PSI_COLUMN, f < second ? psi_sixteen[s] : psi_sixteen_late[s]);
 +        end
 +      end
 +    end
@@ -200,9 +202,13 @@ diff -ruN a/tb/run_eco4_msi.svh b/tb/run_eco4_msi.svh
 +    wait_frame(second + 10);
 +    check_msi_phase($sformatf("10 frames after the far end's MFAS fell by %0d at MFAS %0d", PHASE_SECOND_STEP,
 +                              PHASE_SECOND_MFAS));
++    // the second phase locks in its seventh frame, so its mfas 16, ahead of its next mfas 0, brings a newer psi
++    // byte 16
 +    wait_frame(second + 24);
-+    check_msi_phase($sformatf("after MFAS 2 to 21 of the phase that began %0d lower at MFAS %0d", PHASE_SECOND_STEP,
-+                              PHASE_SECOND_MFAS));
++    sent_psi(second - PHASE_SECOND_STEP);
++    phase_psi_table();
++    check_msi_phase($sformatf("after MFAS 9 to 21 of the phase that began %0d lower at MFAS %0d, with a newer PSI byte 16",
++                              PHASE_SECOND_STEP, PHASE_SECOND_MFAS));
 +    check_alarms_clear("after the second phase change");
 +  endtask
 diff -ruN a/tb/run_eco4_restart.svh b/tb/run_eco4_restart.svh
@@ -294,13 +300,13 @@ diff -ruN a/tb/run_eco4_restart.svh b/tb/run_eco4_restart.svh
 +                       what, request - released, request - restarted, value));
 +        if (!held) begin
 +          reported_early = 1;
-+          fail($sformatf("%s: STATUS reads 0x%08h in the first read after core_rst_n, slice %0d in frame with RX_RESET 0, expected OOF %0d or RX_RESET %0d set until the slice frames again from OOF (Stopped receive clocks)",
-+                         what, value, slice, slice, slice));
++          fail($sformatf("%s: STATUS reads 0x%08h in the first read after core_rst_n, slice %0d in frame with RX_RESET 0, expected its OOF or RX_RESET bit set from the restart until it frames again from OOF (Stopped receive clocks)",
++                         what, value, slice));
 +        end
 +      end else if (!held && framed < 0.0 && request < earliest && !reported_early) begin
 +        reported_early = 1;
-+        fail($sformatf("%s: STATUS reads 0x%08h %0.1f ns after rx_clk%0d ran again, slice %0d in frame sooner than the frame that a restart from OOF takes, expected OOF %0d set (Stopped receive clocks, Framing)",
-+                       what, value, request - restarted, slice, slice, slice));
++        fail($sformatf("%s: STATUS reads 0x%08h %0.1f ns after rx_clk%0d ran again, slice %0d in frame sooner than the frame that framing from OOF takes, expected its OOF bit set (Stopped receive clocks, Framing)",
++                       what, value, request - restarted, slice, slice));
 +      end
 +      if (held && framed < 0.0 && request > latest && !reported_late) begin
 +        reported_late = 1;
@@ -355,8 +361,8 @@ diff -ruN a/tb/run_eco4_restart.svh b/tb/run_eco4_restart.svh
 +    // ALARM restarted with core_rst_n, so only the restarted slice has been out of frame since
 +    read_register(ADDR_ALARM, value);
 +    if (value[3:0] != (4'h1 << slice)) begin
-+      fail($sformatf("%s: ALARM reads 0x%08h after the restart, expected OOF %0d alone set, since slice %0d is reset and frames from OOF and the others keep framing (Resets, Stopped receive clocks)",
-+                     what, value, slice, slice));
++      fail($sformatf("%s: ALARM reads 0x%08h after the restart, expected the OOF bit of slice %0d alone set, since that slice is reset and frames from OOF and the others keep framing (Resets, Stopped receive clocks)",
++                     what, value, slice));
 +    end
 +  endtask
 +
