@@ -13,9 +13,10 @@ release 1.0, and the ECO 2 build for the partition of release 1.3.
 Outline
 -------
 
-The block is a rectangle of 222.210 x 157.140 um (34,918 um2, aspect 1.41).
-Releases 1.0 to 1.4 are 224.640 um wide, and release 1.5's east edge and its
-east and north pins lie further west ("Release 1.5" below).
+The block is a rectangle of 222.642 x 157.140 um (34,986 um2, aspect 1.42).
+Releases 1.0 to 1.4 are 224.640 um wide and release 1.5 222.210 um, and the
+east edge and the east and north pins move with the width ("Release 1.5" and
+"Release 1.6" below).
 The four partitions, each 115.398 x 35.640 um, form a column on the west
 side, slice 0 at the north. Their west edges lie at x = 3.024 um and their
 east edges at x = 118.422 um. Each stands on the M4 track grid, with its
@@ -86,7 +87,7 @@ therefore starts at x = 1.302 um, and stripe n covers
 
     x = 1.302 + 5.76 n to 3.222 + 5.76 n um, for n = 0 to 38.
 
-These 39 stripes cover 74.9 um of the 222.210 um width (33.7%). The block
+These 39 stripes cover 74.9 um of the 222.642 um width (33.6%). The block
 has no shape of its own in them, neither wire nor power, and its LEF leaves
 them free of obstruction. The block's own M7 wiring (the trunk, long north
 and south nets, and its M7 power straps in every other corridor) lies in
@@ -513,5 +514,52 @@ power, each partition                    6.88 mW                       7.04 mW
 The arrivals, skews, insertions and the gate spread come from the project's
 own checks on both routed levels of run E3, and power and IR drop from
 sign-off at SS on the bench's workload, with the SRAM power resting on their
-typical-only view. ``make handoff`` writes release 1.5's views into
-``build/handoff``.
+typical-only view. Release 1.5's views are built by ``make eco3-handoff``
+at 9660ae1.
+
+Release 1.6
+-----------
+
+Release 1.6 repairs two faults of release 1.5's function, one in each level,
+and both levels were synthesized and laid out again from the repaired RTL
+("LAGOS-DMX design review", section "ECO 4: repairs of release 1.6"). Ports,
+registers and modes are release 1.5's. What software sees changes in two
+places:
+
+* after a change of MFAS phase that keeps the slices aligned, the MSI
+  registers keep their values until slice 0's multiframe has locked to the
+  new phase, 7 frames after the change, and then follow it ("LAGOS-DMX
+  interface", section "Register map");
+* a receive clock that stops before or during ``core_rst_n`` and runs again
+  before its release resets its slice, which reads out of frame until it
+  frames from OOF ("LAGOS-DMX interface", section "Stopped receive clocks").
+
+Every ``rx_rst_n<k>`` must be asserted at power-up, as in every release,
+since a slice's receive side is cleared only by it or by the hold. The
+partition keeps release 1.3's outline and pins, so the four instances take
+the new views in their old places. The top is 0.432 um wider than release
+1.5's (222.642 x 157.140 um), so that it still starts at 52%. Its west edge,
+west pins and height are unchanged. Its east edge and the ``cl_*`` pins lie
+0.432 um further east, and the north pins were placed again along the longer
+edge. A floorplan built for release 1.5 must take the new LEF. The 39
+reserved M7 stripes are the same.
+
+=======================================  ============================  ==========================
+figure                                   release 1.6                   release 1.5
+=======================================  ============================  ==========================
+die                                      222.642 x 157.140 um          222.210 x 157.140 um
+``core_clk`` sinks, both levels          313 to 360 ps SS, FF up to    319 to 359 ps SS, FF up to
+                                         213 ps                        214 ps
+``core_clk`` skew across the levels      47 ps SS, 37 ps FF            40 ps SS, 32 ps FF
+``rx_clk<k>`` insertion from the pin     261 ps SS                     257 ps SS
+gate output spread                       6.7 ps SS                     6.7 ps SS
+static IR drop, top / partition          1.15% / 0.50% of 0.63 V       1.15% / 0.55%
+power, whole block                       129.8 mW                      129.5 mW
+power, each partition                    7.03 mW                       6.88 mW
+=======================================  ============================  ==========================
+
+The arrivals, skews, insertions and the gate spread come from the project's
+own checks on both routed levels of run E4 in the release run, and power and
+IR drop from sign-off at SS on the bench's workload.
+
+``make handoff`` writes release 1.6's views into ``build/handoff``.

@@ -453,8 +453,8 @@ the SRAM rows. The partitions route on M1 to M6 and the top up to M7.
 A third of the M7 tracks belongs to chip wiring that crosses the block. It is
 reserved as routing blockages of 1.92 um on a 5.76 um pitch across the whole
 height of the die, placed so that the trunk's corridor along the partitions'
-east edges stays free. On the 222.210 um die these are 39 stripes that hold
-1,170 of the 3,472 M7 tracks (33.7%); the project's floorplan check counts
+east edges stays free. On the 222.642 um die these are 39 stripes that hold
+1,170 of the 3,479 M7 tracks (33.6%); the project's floorplan check counts
 them on the routed top and finds none of the top's M7 signal wires in them. The
 top's own M7 wires (the trunk and long north and south nets) and the power
 vias from M8 down to M6 stand in the 4.096 um gaps.

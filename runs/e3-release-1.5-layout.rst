@@ -21,16 +21,16 @@ and 4,494 um2 of SRAM in 16,660 um2 of free core (50.3%). With the four
 repairs synthesized, the cells came to 3,974 um2, and 52% needs 16,285 um2 of
 free core, so the die lost 2.430 um of width (45 sites of 0.054 um):
 
-====================  ===================  ===================
-figure                release 1.3          release 1.5
-====================  ===================  ===================
-die                   224.640 x 157.140    222.210 x 157.140
-die area              35,300 um2           34,918 um2
-top cells at start    3,880 um2            3,974 um2
-top utilization       50.26%               52.01%
-partition cells       1,972 um2            1,980 um2
-partition utilization 52.00%               52.22%
-====================  ===================  ===================
+======================  ===================  ===================
+figure                  release 1.3          release 1.5
+======================  ===================  ===================
+die                     224.640 x 157.140    222.210 x 157.140
+die area                35,300 um2           34,918 um2
+top cells at start      3,880 um2            3,974 um2
+top utilization         50.26%               52.01%
+partition cells         1,972 um2            1,980 um2
+partition utilization   52.00%               52.22%
+======================  ===================  ===================
 
 A first try at 222.102 um was sized before the snapshot and MSI repairs
 reached the top and started at 52.06%, outside the check's new tolerance of

@@ -36,16 +36,16 @@ The repaired RTL gave 4,009 um2 of top cells at the floorplan, which read
 52.22% in release 1.5's outline, outside the check's one site (0.03 points).
 The die grew by 8 sites of 0.054 um:
 
-====================  ===================  ===================
-figure                release 1.5          release 1.6
-====================  ===================  ===================
-die                   222.210 x 157.140    222.642 x 157.140
-die area              34,918 um2           34,986 um2
-top cells at start    3,974 um2            4,009 um2
-top utilization       52.01%               52.01%
-partition cells       1,980 um2            1,981 um2
-partition utilization 52.22%               52.24%
-====================  ===================  ===================
+======================  ===================  ===================
+figure                  release 1.5          release 1.6
+======================  ===================  ===================
+die                     222.210 x 157.140    222.642 x 157.140
+die area                34,918 um2           34,986 um2
+top cells at start      3,974 um2            4,009 um2
+top utilization         52.01%               52.01%
+partition cells         1,980 um2            1,981 um2
+partition utilization   52.22%               52.24%
+======================  ===================  ===================
 
 Utilization and slack at each step
 ----------------------------------
