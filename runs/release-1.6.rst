@@ -105,6 +105,12 @@ starting utilization 52.24% and 52.01%; 39 M7 stripes holding 1,170 of
 3,479 tracks with no top wire in them; all 61 scan chains shift; the
 four-state, random-start and partition bench runs pass.
 
+After the release run, ``make eco4-handoff`` at 9f7a10e in the release clone
+wrote 23 views to ``build/handoff``. The top's LEF passed its stripe check
+(all 39 reserved M7 stripes free of obstructions), and the partition's LEF
+equals release 1.3's in outline and all 346 pins. The grade's part of ``make
+handoff`` was not run.
+
 CI (``.ci/run``) passed all 34 steps at 4b18e53 in a clean clone with an
 empty HOME, in 58.5 minutes, run at a lower priority beside the partition's
 release run.
