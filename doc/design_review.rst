@@ -758,16 +758,19 @@ that plan against the requirements.
    * - G3
      - An alignment taken on an MFAS 0 mark that the partition sends while it
        rides out the misses of a phase change starts the top's lock with no
-       misses. The top then unlocks and relocks up to 4 frames after the
-       partition, and up to 4 slots of the new phase are captured a
-       multiframe later.
+       misses. The top then unlocks and relocks to the new phase 7 frames
+       after the alignment, and up to all 20 slots of each slice are
+       captured later than 22 frames after the alignment, the last at 263
+       frames.
      - minor
      - None. The top cannot see the partition's miss count without a new
        pin. The confirmation still writes no other slot's byte, and an
        alignment restart clears the lock, its misses and any held capture,
-       so the mark sets the lock at every alignment.
-     - reasoned, not simulated
-     - listed
+       so the mark sets the lock at every alignment. The interface's
+       "Register map" states the capture time.
+     - no bench run. Reasoned from the RTL, and seen in a simulation probe
+       outside the bench, which the repository does not keep.
+     - listed, stated in the interface
    * - G4
      - Errored MFAS bytes in the frames of counts 2 + k and 3 + k lose slot
        k's capture for that multiframe, while the interface's rule named the

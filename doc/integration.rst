@@ -523,13 +523,15 @@ Release 1.6
 Release 1.6 repairs two faults of release 1.5's function, one in each level,
 and both levels were synthesized and laid out again from the repaired RTL
 ("LAGOS-DMX design review", section "ECO 4: repairs of release 1.6"). Ports,
-registers and modes are release 1.5's. What software sees changes in two
+registers and modes are release 1.5's. What software sees changes in three
 places:
 
 * after a change of MFAS phase that keeps the slices aligned, the MSI
   registers keep their values until slice 0's multiframe has locked to the
   new phase, 7 frames after the change, and then follow it ("LAGOS-DMX
   interface", section "Register map");
+* a slot's MSI can be captured later than 22 frames after alignment, in the
+  three cases that the same section lists;
 * a receive clock that stops before or during ``core_rst_n`` and runs again
   before its release resets its slice, which reads out of frame until it
   frames from OOF ("LAGOS-DMX interface", section "Stopped receive clocks").

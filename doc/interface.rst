@@ -372,10 +372,25 @@ follows slice 0's MFAS bytes by the multiframe lock of "Framing", so one
 errored MFAS byte does not move it, and it is set to 0 by slice 0's MFAS 0
 mark at the first frame of each alignment. A captured byte is written only if
 the MFAS byte of its own frame or of the next frame agrees with the count. The
-MSI of every slot has been captured 22 frames (26 us) after alignment. After a
-change of MFAS phase that keeps the slices aligned, the registers keep their
-values until the new phase is locked, 7 frames after the change, and then
-follow it.
+MSI of every slot has been captured 22 frames (26 us) after alignment, save in
+three cases:
+
+* Slot k is captured a multiframe later when slice 0's MFAS bytes of the
+  frames with counts 2 + k and 3 + k are both errored.
+* Slot k is captured a multiframe later when its frame with MFAS 2 + k comes
+  while the count is unlocked, from the fifth errored MFAS byte in a row until
+  two bytes in sequence.
+* The alignment was taken on an MFAS 0 mark that slice 0's partition sent
+  within the first 4 frames of a new MFAS phase, while its lock rode out the
+  disagreeing bytes. The mark sets the count to 0, which the new phase's bytes
+  do not follow, so the count unlocks 5 frames after the alignment and locks
+  to the new phase 7 frames after it. Each slot k is then captured at the
+  first frame with MFAS 2 + k from there on. Up to all 20 slots of each slice
+  come later than 22 frames, the last 263 frames (306 us) after alignment.
+
+After a change of MFAS phase that keeps the slices aligned, the registers keep
+their values until the new phase is locked, 7 frames after the change, and
+then follow it.
 
 Operation
 ---------

@@ -956,7 +956,9 @@ plus 1. One errored MFAS byte thus loses no capture. After a change of MFAS
 phase, the frames that still run on the old count (up to 4) fail both tests
 and write nothing, and the new phase is locked 7 frames after the change.
 Slot 19 is written at the start of the frame with MFAS 22, 22 frames after
-alignment, as before. The slot counter no longer keeps an MFAS count.
+an alignment on a frame that carries MFAS 0, as before. The cases in which a slot is
+captured later are stated in "LAGOS-DMX interface", section "Register map".
+The slot counter no longer keeps an MFAS count.
 
 Receive clock restart during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
