@@ -45,8 +45,8 @@ Partition
 port                                   clock       func                 shift
 =====================================  ==========  ===================  ===============
 ``rx_data``, ``rx_valid``              rx_clk pin  input 526 / -2 ps    input 4.006 ns
-``sl_*``                              core_clk    output 470 ps        output 4.0 ns
-``st_*``                              core_clk    output 693 ps        output 4.0 ns
+``sl_*``                               core_clk    output 470 ps        output 4.0 ns
+``st_*``                               core_clk    output 693 ps        output 4.0 ns
 ``cf_*``                               core_clk    input 520 ps         input 4.0 ns
 ``scan_in[7:0]``                       rx_clk pin  input 476 / -2 ps    input 4.006 ns
 ``scan_out[7:0]``                      rx_clk pin  output 530 ps        output 4.06 ns

@@ -422,21 +422,21 @@ The port budgets are release 1.0's in ns. The lane outputs therefore leave
 output and buffer. The budgets count from the block's mean clock arrival, as
 in release 1.3.
 
-=======================================  ============================  ==========================
-figure                                   grade 1200                    release 1.3
-=======================================  ============================  ==========================
-``core_clk`` period                      0.833 ns                      0.941 ns
-``core_clk`` mean arrival, top registers 298.6 ps SS, 173.9 ps FF      298 ps SS, 174 ps FF
-``reg_clk`` mean arrival                 126.6 ps SS, 70.9 ps FF       109 ps SS, 61 ps FF
-``core_clk`` sinks, both levels          309 to 380 ps SS, 175 to      309 to 354 ps SS, 174 to
-                                         226 ps FF                     214 ps FF
-``core_clk`` skew across the levels      71 ps SS, 51 ps FF            45 ps SS, 40 ps FF
-``rx_clk<k>`` insertion from the pin     255 ps SS, 154 ps FF          261 ps SS
-gate output spread                       18.0 ps SS, 9.0 ps FF         14.6 ps SS
-static IR drop, top / partition          1.29% / 0.51% of 0.63 V       1.15% / 0.50%
-power, whole block                       141.9 mW                      129.7 mW
-power, each partition                    6.93 mW                       7.04 mW
-=======================================  ============================  ==========================
+=========================================  ============================  ==========================
+figure                                     grade 1200                    release 1.3
+=========================================  ============================  ==========================
+``core_clk`` period                        0.833 ns                      0.941 ns
+``core_clk`` mean arrival, top registers   298.6 ps SS, 173.9 ps FF      298 ps SS, 174 ps FF
+``reg_clk`` mean arrival                   126.6 ps SS, 70.9 ps FF       109 ps SS, 61 ps FF
+``core_clk`` sinks, both levels            309 to 380 ps SS, 175 to      309 to 354 ps SS, 174 to
+                                           226 ps FF                     214 ps FF
+``core_clk`` skew across the levels        71 ps SS, 51 ps FF            45 ps SS, 40 ps FF
+``rx_clk<k>`` insertion from the pin       255 ps SS, 154 ps FF          261 ps SS
+gate output spread                         18.0 ps SS, 9.0 ps FF         14.6 ps SS
+static IR drop, top / partition            1.29% / 0.51% of 0.63 V       1.15% / 0.50%
+power, whole block                         141.9 mW                      129.7 mW
+power, each partition                      6.93 mW                       7.04 mW
+=========================================  ============================  ==========================
 
 The arrivals, skews and insertions come from the project's flat timing of
 both routed levels, and the gate spread from the routed top's trunk report.

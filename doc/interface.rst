@@ -732,9 +732,9 @@ traffic, in any cycle of a FIFO transfer  side stays empty until the write side'
 a snapshot is pending or taken            acknowledge of every slice together, so a pending     (snapshot_resets):
                                           request is withdrawn. ``rx_rst_n<k>`` keeps both, so  each reset landing on
                                           a pending request stays pending and is served once    each edge of the
-                                          the slice is in frame again. A write to OH_CTRL after request and
-                                          either reset reads BUSY 1 until the slice takes a     acknowledge toggles of
-                                          frame received after the write.                       slice 0;
+                                          the slice is in frame again. A write to OH_CTRL       request and
+                                          after either reset reads BUSY 1 until the slice       acknowledge toggles of
+                                          takes a frame received after the write.               slice 0;
                                                                                                 ``stale_snapshot``
 DP_ENABLE cleared during traffic          Every ``cl_valid<j>`` is low by the time ``reg_ack``  ``service``, ``omfi``,
                                           of the write rises, and the clients are squelched.    ``gmp``

@@ -21,16 +21,16 @@ rows at y 116 um, and the read gates beside the low word's flops.
 Runs
 ----
 
-=====  ========  ===================  ==========  ==========  =====  ======  ==============================
-run    commit    sign-off             setup SS    hold FF     cells  nets    result
+=====  ========  ===================  ==========  ==========  =====  ========  ==============================
+run    commit    sign-off             setup SS    hold FF     cells  nets      result
                                       (func)      (func)      added  rerouted
-=====  ========  ===================  ==========  ==========  =====  ======  ==============================
-T10    35dd208   release 1.0's top    +138.1      +10.5       0      0       start
-C1     258909b   partial (``--only``  +95.2       +10.5       126    243     equiv and frozen failed
+=====  ========  ===================  ==========  ==========  =====  ========  ==============================
+T10    35dd208   release 1.0's top    +138.1      +10.5       0      0         start
+C1     258909b   partial (``--only``  +95.2       +10.5       126    243       equiv and frozen failed
                  logic and timing)
-C2     5e3d4dd   partial, then whole  +105.9      +10.5       127    249     see below
+C2     5e3d4dd   partial, then whole  +105.9      +10.5       127    249       see below
                  with ``--record``
-=====  ========  ===================  ==========  ==========  =====  ======  ==============================
+=====  ========  ===================  ==========  ==========  =====  ========  ==============================
 
 Slack in ps over every endpoint, from ``signoff run`` with extracted
 parasitics. C2's layout is the one released; later commits changed only
@@ -100,16 +100,16 @@ Timing before and after
 Worst slack in ps, from ``signoff run`` (release 1.0: a run of ``--only
 slack`` on the rebuilt top; C2: its partial run).
 
-======  ======  =============  =============
-mode    corner  release 1.0    C2
-======  ======  =============  =============
-func    SS      +138.1 / +30.8 +105.9 / +23.6
-func    TT      +338.2 / +16.1 +339.4 / +16.1
-func    FF      +373.6 / +10.5 +373.6 / +10.5
-shift   SS      +644.5 / +30.8 +644.5 / +23.6
-shift   TT      +748.8 / +16.1 +748.8 / +16.1
-shift   FF      +804.4 / +10.5 +804.4 / +10.5
-======  ======  =============  =============
+======  ======  ==============  ==============
+mode    corner  release 1.0     C2
+======  ======  ==============  ==============
+func    SS      +138.1 / +30.8  +105.9 / +23.6
+func    TT      +338.2 / +16.1  +339.4 / +16.1
+func    FF      +373.6 / +10.5  +373.6 / +10.5
+shift   SS      +644.5 / +30.8  +644.5 / +23.6
+shift   TT      +748.8 / +16.1  +748.8 / +16.1
+shift   FF      +804.4 / +10.5  +804.4 / +10.5
+======  ======  ==============  ==============
 
 Setup / hold. Hold at SS moved to the new ``reg_wdata[15]`` input
 (+23.6 ps). The new paths, from ``make eco1-paths`` on C2's parasitics

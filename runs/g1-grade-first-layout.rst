@@ -106,8 +106,9 @@ setup WNS, both modes, SS               +50.7 ps            +34.7 ps
 hold WNS, FF                            +13.4 ps            +9.4 ps
 flat setup / hold, SS                   +34.1 / +26.4 ps    (both levels)
 flat hold, FF                           +9.4 ps             (both levels)
-SLVT share, routed                      5.4% of 83,333 cells over both levels
-``core_clk`` insertion, skew (flat SS)  380 ps, 71 ps across the levels
+SLVT share, routed                      5.4% of 83,333      (over both levels)
+                                        cells
+``core_clk`` insertion, skew (flat SS)  380 ps, 71 ps       (across the levels)
 gate output spread                      18.5 ps at SS
 ======================================  ==================  ==================
 

@@ -1,5 +1,5 @@
 P7, T8 and T9: west strip, scan-input budgets and the balanced lane clock
-========================================================================
+=========================================================================
 
 Runs P7 (partition) and T8, T9 (top) carried the two decisions of the
 closure: a top-owned strip of port buffers between the die's west edge and
@@ -46,14 +46,14 @@ now sets it, reads each level's own constraints with their exceptions exactly
 as written there, and maps the partition's onto its four copies. On T9 and P7
 it reports:
 
-=====================================  ==========  ==========
-flat timing (``make own-flat-timing``) SS          FF
-=====================================  ==========  ==========
-``core_clk`` skew across levels        47 ps       39 ps
-largest ``core_clk`` insertion         356 ps      214 ps
-setup WNS                              +90.5 ps    met
-hold WNS                               +25.1 ps    +9.9 ps
-=====================================  ==========  ==========
+=======================================  ==========  ==========
+flat timing (``make own-flat-timing``)   SS          FF
+=======================================  ==========  ==========
+``core_clk`` skew across levels          47 ps       39 ps
+largest ``core_clk`` insertion           356 ps      214 ps
+setup WNS                                +90.5 ps    met
+hold WNS                                 +25.1 ps    +9.9 ps
+=======================================  ==========  ==========
 
 The top's own sign-off timing on T9 (``--only
 slack,clocks,electrical,parasitics,sdc,constrained``): setup +91.6 ps, worst

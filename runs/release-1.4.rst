@@ -94,34 +94,34 @@ partition's report says FAIL.
 Figures
 -------
 
-==========================================  =======================  ========================
-figure                                      grade 1200               release 1.3
-==========================================  =======================  ========================
-partition setup / hold                      +50.7 / +13.4 ps (FF)    +80.5 / +3.7 ps
-top setup / hold                            +34.7 / +9.4 ps (FF)     +105.9 / +10.5 ps
-flat setup / hold at SS, hold at FF         +34.1 / +26.4, +9.4 ps   +105.8 / +23.6, +10.6 ps
-flat setup in shift at SS                   +208.7 ps                not recorded here
-status outputs into the deskew restart      +54.2 ps (flat, SS)      +51.0 at 0.833 ns
-core reset into the enable flops            +113.4 ps                +43.2 at 0.833 ns
-register read word                          +95.9 ps                 -2.2 at 0.833 ns
-``cf_`` overhead select into the partitions +95.0 ps                 +86.8 at 0.833 ns
-power, top with partitions / partition      141.92 / 6.93 mW         129.67 / 7.04 mW
-IR drop, top / partition                    1.29% / 0.51%            1.15% / 0.50%
-SRAM power, least                           6.104 mW                 5.41 mW
-``core_clk`` insertion, skew across levels  380 ps, 71 ps (SS)       356 ps, 46 ps
-skew in a partition, rx_clk skew            6 ps, 32 ps (SS)         3 ps, 19 ps
-``rx_clk`` insertion from the pin           255 ps (SS)              261 ps
-gate output spread                          18.5 ps (SS)             14.7 ps
-gated-flop share, SLVT share                98.4%, 5.4%              98.4%, 5.8%
-utilization, start / after repair (part.)   52.2% / 62.5%            52.0% / 64.3%
-utilization, start / after repair (top)     50.3% / 59.4%            50.3%, not recorded
-scan                                        61 of 61 chains shift,   61 of 61
-                                            longest 468 flops
-channels, M7 reservation                    5.04 um, 1,170 of        5.04 um, the same
-                                            3,510 tracks free
-``bench_line_gbps``, latency                435.4, 9 cycles          435.4, 9 cycles
-coverage, mutants                           not measured             99.48 / 98.81%, 90 / 75%
-==========================================  =======================  ========================
+============================================  =======================  ========================
+figure                                        grade 1200               release 1.3
+============================================  =======================  ========================
+partition setup / hold                        +50.7 / +13.4 ps (FF)    +80.5 / +3.7 ps
+top setup / hold                              +34.7 / +9.4 ps (FF)     +105.9 / +10.5 ps
+flat setup / hold at SS, hold at FF           +34.1 / +26.4, +9.4 ps   +105.8 / +23.6, +10.6 ps
+flat setup in shift at SS                     +208.7 ps                not recorded here
+status outputs into the deskew restart        +54.2 ps (flat, SS)      +51.0 at 0.833 ns
+core reset into the enable flops              +113.4 ps                +43.2 at 0.833 ns
+register read word                            +95.9 ps                 -2.2 at 0.833 ns
+``cf_`` overhead select into the partitions   +95.0 ps                 +86.8 at 0.833 ns
+power, top with partitions / partition        141.92 / 6.93 mW         129.67 / 7.04 mW
+IR drop, top / partition                      1.29% / 0.51%            1.15% / 0.50%
+SRAM power, least                             6.104 mW                 5.41 mW
+``core_clk`` insertion, skew across levels    380 ps, 71 ps (SS)       356 ps, 46 ps
+skew in a partition, rx_clk skew              6 ps, 32 ps (SS)         3 ps, 19 ps
+``rx_clk`` insertion from the pin             255 ps (SS)              261 ps
+gate output spread                            18.5 ps (SS)             14.7 ps
+gated-flop share, SLVT share                  98.4%, 5.4%              98.4%, 5.8%
+utilization, start / after repair (part.)     52.2% / 62.5%            52.0% / 64.3%
+utilization, start / after repair (top)       50.3% / 59.4%            50.3%, not recorded
+scan                                          61 of 61 chains shift,   61 of 61
+                                              longest 468 flops
+channels, M7 reservation                      5.04 um, 1,170 of        5.04 um, the same
+                                              3,510 tracks free
+``bench_line_gbps``, latency                  435.4, 9 cycles          435.4, 9 cycles
+coverage, mutants                             not measured             99.48 / 98.81%, 90 / 75%
+============================================  =======================  ========================
 
 The flat figures, the four families and the clock figures are the grade's
 own checks on the release run's netlists and parasitics. Release 1.3's
