@@ -86,16 +86,18 @@ eco4-top: eco4-slice
 
 # release 1.6: the partition first, since the top reads its run, then the own checks. Each step runs
 # whatever the verdict before it, and the target fails if any step failed. Each run has the machine to
-# itself, so its thread count is pinned.
+# itself, so its thread count is pinned. The partition's [frozen] start is release 1.3's partition
+# ($(SLICE)/6_final.def), which is built from the sources here too.
 SIGNOFF_THREADS_lagos_slice_eco4 ?= 14
 SIGNOFF_THREADS_lagos_dmx_eco4 ?= 12
 .PHONY: signoff-eco4 signoff-lagos_slice_eco4 signoff-lagos_dmx_eco4 signoff-own-eco4
-signoff-eco4: eco4-slice eco4-top
+signoff-eco4: eco4-slice eco4-top $(SLICE)/6_final.def
 	@status=0; for step in signoff-lagos_slice_eco4 signoff-lagos_dmx_eco4 signoff-own-eco4; do \
 	  $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 signoff-own-eco4:
 	$(MAKE) --no-print-directory own-checks OWN_TOP=lagos_dmx_eco4 > $(BUILD)/own_lagos_dmx_eco4.log 2>&1; \
 	  status=$$?; cat $(BUILD)/own_lagos_dmx_eco4.log; exit $$status
+signoff-lagos_slice_eco4: $(SLICE)/6_final.def
 signoff-lagos_slice_eco4 signoff-lagos_dmx_eco4: signoff-%:
 	@echo "signoff $* started $$(date -u +%FT%TZ) at $$(git rev-parse --short HEAD)"
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) $(SIGNOFF_ARGS) \
