@@ -115,6 +115,38 @@ CI (``.ci/run``) passed all 34 steps at 4b18e53 in a clean clone with an
 empty HOME, in 58.5 minutes, run at a lower priority beside the partition's
 release run.
 
+``make signoff`` from a new clone
+---------------------------------
+
+``make signoff`` builds release 1.3's partition (``build/lagos_slice``), the
+``[frozen]`` start of ``lagos_slice_eco4``, as well as release 1.6's two
+levels. It was run on 2026-12-26 in a new clone with ``build/`` a link to an
+empty folder under ``/var/cache``, on a machine with none of the earlier
+builds. A first ``make signoff`` there, from a draft of the change that was
+not kept and ran no sign-off, built the three layouts from the sources
+(19:24:58 to 19:28:00 UTC, 8 threads). At b0c9101, ``make signoff`` rebuilt
+nothing, ran both sign-off runs and the own checks, and exited with status 0:
+
+==========================================  =========  =========  ==========  =======
+stage                                       started    ended      wall time   threads
+==========================================  =========  =========  ==========  =======
+``lagos_slice_eco4``                        19:33:59   20:11:41   38 min      14
+``lagos_dmx_eco4``                          20:11:41   21:09:56   58 min      12
+own checks, ``OWN_TOP=lagos_dmx_eco4``      21:09:56   21:10:37   1 min       8
+==========================================  =========  =========  ==========  =======
+
+From the logs::
+
+    PASS  frozen       4 of 4 items passed, 36 s
+    SIGNOFF PASS lagos_slice_eco4: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    figures: ... power_mw=129.81 period_ns=0.941 setup_slack_ns=0.15088 hold_slack_ns=0.009939 ...
+    SIGNOFF PASS lagos_dmx_eco4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own checks passed
+
+The run was made with ``signoff`` 1.6d and without ``SIGNOFF_ARGS=--release``. Both levels' figures
+equal those of the release run above (partition +74.9 / +12.0 ps and
+7.033 mW, top +150.9 / +9.9 ps and 129.8 mW).
+
 What stays listed
 -----------------
 
